@@ -9,35 +9,35 @@ runs at 115 MHz (``core_clk``) with an AXI4-Lite register bank on ``aclk``
 (57.5 MHz, synchronous 2:1).
 
 This document is the specification. Ports, registers and the outcome of every
-ordering case are in the interface specification (``doc/interface.rst``). The
-reference model (``model/tupelo_model.py``) implements the rules below bit for
-bit, and the testbench compares every result with it.
+ordering case are given in the interface specification (Tupelo-MIP interface).
+The reference model (``model/tupelo_model.py``) implements the rules below bit
+for bit, and the testbench compares every result with it.
 
 Data formats
 ------------
 
-A texel is one 32-bit word: Y in bits [9:0], Cb in [19:10], Cr in [29:20]. Bits
-[31:30] are ignored on load and stored as zero. Every filter rule below works on
-each of the three 10-bit channels alone.
+A texel is one 32-bit word, with Y in bits [9:0], Cb in [19:10] and Cr in
+[29:20]. Bits [31:30] are ignored on load and stored as zero. Every filter rule
+below works on each of the three 10-bit channels alone.
 
 A request carries:
 
-========  =======  ==================================================
-field     bits     format
-========  =======  ==================================================
-u         [12:0]   unsigned 5.8, level-0 texels
-v         [25:13]  unsigned 5.8, level-0 texels
-dudx      [41:26]  signed 8.8
-dvdx      [57:42]  signed 8.8
-dudy      [73:58]  signed 8.8
-dvdy      [89:74]  signed 8.8
-tag       [105:90] returned with the result
-last      [106]    last request for the resident tile
-========  =======  ==================================================
+========  ========  ==================================================
+field     bits      format
+========  ========  ==================================================
+u         [12:0]    unsigned 5.8, level-0 texels
+v         [25:13]   unsigned 5.8, level-0 texels
+dudx      [41:26]   signed 8.8
+dvdx      [57:42]   signed 8.8
+dudy      [73:58]   signed 8.8
+dvdy      [89:74]   signed 8.8
+tag       [105:90]  returned with the result
+last      [106]     last request for the resident tile
+========  ========  ==================================================
 
-We added ``last`` to the request of the architecture plan (106 bits wide). Without
-it nothing ties a request to its tile: a request held back by ``req_ready`` past
-a commit would sample the new tile at the old tile's coordinates. The tile
+We added ``last`` to the 106-bit request of the architecture plan. Without it
+nothing ties a request to its tile, and a request held back by ``req_ready``
+past a commit would sample the new tile at the old tile's coordinates. The tile
 sequence below states how ``last`` and the commit interact.
 
 A result is ``{tag, Cr, Cb, Y}`` on ``res_data[45:0]``.
@@ -65,22 +65,39 @@ Tiles alternate roles, and the first tile after a core reset has role 0.
 Every macro has the same map. Bases are chosen so that the word address is the
 base ORed with the offset.
 
-==========  =========  ========  ====================================
-region      level      base      words per bank
-==========  =========  ========  ====================================
-even        L0         0         256
-even        L2         256       16
-even        L4         272       1
-odd         L1         320       64
-odd         L3         384       4
-odd         L5         388       1 (bank 0 only)
-scratch     parked L2  400       16 (slot = the L2 word offset)
-==========  =========  ========  ====================================
+==========  =========  ========  ===================  ==========
+region      level      base      words per bank       words
+==========  =========  ========  ===================  ==========
+even        L0         0         256                  0 to 255
+even        L2         256       16                   256 to 271
+even        L4         272       1                    272
+odd         L1         320       64                   320 to 383
+odd         L3         384       4                    384 to 387
+odd         L5         388       1 (bank 0 only)      388
+scratch     parked L2  400       16 (slot = the L2    400 to 415
+                                 word offset)
+==========  =========  ========  ===================  ==========
 
 Words 273 to 319, 389 to 399 and 416 to 511 are never addressed. A macro holds
 the even levels of one tile and the odd levels and scratch of the other, so
 port A (sampler reads) and port B (loader writes and copy reads) never address
 the same word while both tiles are live.
+
+Level and bank decode
+~~~~~~~~~~~~~~~~~~~~~
+
+For a tile of role r, texel (x, y) of level n is decoded to bank
+``2 (y mod 2) + (x mod 2)``, macro ``r xor (n mod 2)`` and word
+``base(n) | offset``. Parked L2 slot s of bank b is decoded to macro
+``r xor 1`` of that bank and word ``400 | s``. Each base is a multiple of a
+power of two above the largest offset of its level. The OR therefore does not
+carry, and the word ranges in the table above do not overlap.
+
+The rule is that every (level, x, y) of a tile and every scratch slot maps to
+exactly one word, and that no two of them share a word. The testbench proves it
+by walking the boundaries of all levels in both roles, that is in two
+consecutive tiles, with texel values that would show any two texels sharing a
+word.
 
 Tile sequence
 -------------
@@ -117,14 +134,14 @@ Commit
 The built tile commits at the first edge C at or after it is built at which
 either no tile is resident or the resident tile's ``last`` request has
 transferred (at edge C or earlier). A request uses the tile that was resident
-before the edge at which it transfers, so a ``last`` request that transfers at
-the commit edge still reads the old tile, and every request that transfers after
-C reads the new one.
+before the edge at which it transfers. A ``last`` request that transfers at the
+commit edge therefore still reads the old tile, and every request that
+transfers after C reads the new one.
 
 Between a ``last`` request and the commit, ``req_ready`` is low. A transform
 block that marks the last request at or after the build edge therefore loses no
-request cycle. In the sustained workload (a tile every 288 cycles) the mark is
-due between ``Q + 26`` and ``Q + 29``.
+request cycle. The window for the mark in the sustained workload is derived
+under Main sizes and margins (Tile tail).
 
 After a core reset no tile is resident, and ``req_ready`` stays low until the
 first commit.
@@ -139,10 +156,6 @@ of the next tile transfers at ``C + 4`` at the earliest and writes level 0 at
 reads at ``C + 6``. The drain count of 3 is the read edge (6) minus the level-0
 write edge (3). Both come from the stage tables and the count moves with them.
 
-With back-to-back quads the next tile may start ``Q + 26 + 4 = Q + 30`` at the
-earliest, inside the budget of 32 cycles between tiles at one tile every 288
-cycles.
-
 Sampler
 -------
 
@@ -151,10 +164,10 @@ Edges count from the edge at which the request transfers.
 =====  ==========  ================================================================
 edge   stage       work
 =====  ==========  ================================================================
-0      accept      request into the port register; credit taken; tile role captured
+0      accept      request into the port register, credit taken, tile role captured
 1      square      absolute values, squares, column sums in carry-save form
 2      sum         carry-propagate add, larger column, leading-one position
-3      lod         normalize, log2 table, halve, bias, clamp; level l and fraction f
+3      lod         normalize, log2 table, halve, bias, clamp, giving level l and fraction f
 4      coord       coordinates at levels l and lc, texel centre, floor, weights, edge clamp
 5      addr        bank permutation, word address and macro select, registered in texel_bank
 6      read        the macro samples its address
@@ -162,7 +175,7 @@ edge   stage       work
 8      gather      eight texels to footprint order in the operand registers
 9      horizontal  12 horizontal lerps
 10     vertical    6 vertical lerps
-11     blend       level blend into the result queue; ``res_valid`` rises
+11     blend       level blend into the result queue, ``res_valid`` rises
 12     transfer    the result transfers when ``res_ready`` is high
 =====  ==========  ================================================================
 
@@ -176,8 +189,8 @@ Level of detail
 1. ``Sx = dudx^2 + dvdx^2`` and ``Sy = dudy^2 + dvdy^2``, exact, as 32-bit
    unsigned numbers in units of 2^-16. ``M = max(Sx, Sy)``. M = 0 is taken as 1.
 2. ``p`` is the position of the leading one of M (0 to 31). ``m`` is the five
-   bits of M below the leading one, zero-filled below bit 0:
-   ``m = ((M << (31 - p)) >> 26) & 31``.
+   bits of M below the leading one, zero-filled below bit 0
+   (``m = ((M << (31 - p)) >> 26) & 31``).
 3. ``G = 32 (p - 16) + T[m]``, where ``T[i] = floor(32 log2(1 + i/32) + 1/2)``:
 
    ::
@@ -186,12 +199,13 @@ Level of detail
            19 20 21 22 22 23 24 25 26 27 27 28 29 30 31 31
 
    G is log2 of the larger squared column length in units of 1/32.
-4. Halving and the 1/16-level unit: ``lod = (G + 2) >>> 2`` (arithmetic shift,
-   so half up). lod is in 1/16 level and lies in -128 to 127.
-5. Bias: ``b = lod + LOD_BIAS`` with the register taken as signed 1/16 level.
-6. Clamp: ``lo = 16 min(MIN_LEVEL, 5)``, ``hi = 16 min(MAX_LEVEL, 5)``,
-   ``c = min(max(b, lo), hi)``. The upper clamp is applied last, so a minimum
-   above the maximum gives the maximum level with fraction 0.
+4. Halving and the 1/16-level unit give ``lod = (G + 2) >>> 2`` (arithmetic
+   shift, so half up). lod is in 1/16 level and lies in -128 to 127.
+5. Bias gives ``b = lod + LOD_BIAS``, with the register taken as signed 1/16
+   level.
+6. Clamp gives ``c = min(max(b, lo), hi)`` with ``lo = 16 min(MIN_LEVEL, 5)``
+   and ``hi = 16 min(MAX_LEVEL, 5)``. The upper clamp is applied last, so a
+   minimum above the maximum gives the maximum level with fraction 0.
 7. ``l = c >> 4`` (0 to 5) and ``f = c & 15``. The coarse level is
    ``lc = l + 1``, or 4 when l = 5, where f is always 0.
 
@@ -210,7 +224,7 @@ For each of the levels ``L`` in {l, lc}, with ``WB = WEIGHT_BITS``:
 The footprint is ``t00 = (xa, ya)``, ``t10 = (xb, ya)``, ``t01 = (xa, yb)`` and
 ``t11 = (xb, yb)``. At a clamped edge two footprint texels are the same texel,
 read once and duplicated by the gather. Every request reads exactly one word
-from each of the eight macros: for level L, bank b reads the footprint texel
+from each of the eight macros. For level L, bank b reads the footprint texel
 whose x parity is ``b mod 2`` and y parity ``b / 2``. Where no footprint texel
 has that parity (a clamped edge), the bank's read is not used. Level 5 lives in
 bank 0 alone.
@@ -238,15 +252,25 @@ resident, no ``last`` request is waiting for the commit, and the requests in
 flight plus the results queued would stay within 13 after a transfer on the next
 edge. The result queue is 13 entries deep.
 
-The cap is 13 because with ``res_ready`` high a full system of N credits gives
-every request a latency of N cycles (one result leaves and one request enters
-each cycle). A 12-cycle pipeline with a registered ``req_ready`` needs 13
-credits for one request per cycle, so 13 is both the least that sustains full
-rate and the most that meets the 13-cycle limit. Spending the reserve stage
-would need a 14th credit, so the stage is withdrawn.
+Thirteen is both the least number of credits that sustains one request per
+cycle and the most that meets the 13-cycle limit (derived under Main sizes and
+margins, Credit cap). Spending the reserve stage would need a 14th credit, so
+the stage is withdrawn.
 
-A request never waits in the port register: the credit guarantees that it enters
-the square stage on the next edge.
+A request never waits in the port register, because the credit guarantees that
+it enters the square stage on the next edge.
+
+Port registers
+--------------
+
+The load and request streams each enter through a port register
+(``stream_skid``) of one entry, with a ready output that comes from a flip-flop.
+The tile loader computes ``load_ready`` from the tile sequence, and
+``req_ready`` follows the credit and commit rules above. The loader and the
+sampler never stall a word they have accepted, so the ready that the controller
+registers is all the flow control a port needs, and a second entry would never
+fill. A quad in the port register moves on to the level-0 write pipeline at the
+next edge, and a request to the square stage.
 
 Clocks and resets
 -----------------
@@ -258,15 +282,15 @@ between them are timed as synchronous, with no exception. The core reads
 ``LOD_BIAS`` and ``LEVEL_CLAMP`` directly, and the AXI slave reads the core's
 counters and status directly.
 
-Each reset is registered once in its own domain before it fans out; in
+Each reset is registered once in its own domain before it fans out. In
 ``test_mode`` the reset port drives the registers directly.
 
 * ``core_rst_n`` low, sampled at a ``core_clk`` edge, puts the core domain in
-  reset from just after that edge: no tile is resident, the pipeline, queue,
+  reset from just after that edge. No tile is resident, the pipeline, queue,
   credits, loader and counters clear, and ``load_ready``, ``req_ready`` and
   ``res_valid`` are low. A transfer at the sampling edge itself is discarded.
-  The AXI registers keep their values and the slave keeps answering; counters
-  and status read as their reset values.
+  The AXI registers keep their values and the slave keeps answering, with
+  counters and status read as their reset values.
 * ``aresetn`` low, sampled at an ``aclk`` edge, resets the slave and its
   registers (``LOD_BIAS`` 0, ``LEVEL_CLAMP`` minimum 0 and maximum 5). Its
   ready and valid outputs are low while it is held. The core keeps running and
@@ -282,3 +306,375 @@ stitched by location after global placement. In ``shift`` both clocks run at
 ``scan_en`` is high, so shifting never reaches the macros. The BIST inputs are
 tied inactive, ``A_DLY`` and ``B_DLY`` are tied high and the bit masks are all
 ones.
+
+Units
+-----
+
+The top module ``tupelo_mip`` instantiates the units below, and the block is
+flattened at synthesis. Counts of repeated units are for all four instances
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 50 10
+
+   * - unit
+     - instance
+     - job
+     - planned cells
+   * - ``stream_skid``
+     - ``u_load_port``, ``u_req_port``
+     - one-entry port register with a registered ready, on the load and
+       request streams
+     - 600
+   * - ``tile_loader``
+     - ``u_loader``
+     - quad counter, level-0 writes, tile sequence, build count, commit with
+       the ``last`` rule, drain, roles, ``load_ready`` and ``req_ready``
+     - 700
+   * - ``pyramid_builder``
+     - ``u_pyramid``
+     - box filter with rounding half up, L1 from each quad, L2 to L5 from line
+       buffers of pair sums
+     - 2,200
+   * - ``bank_writer`` (4)
+     - ``u_writer0`` to ``u_writer3``
+     - port-B schedule of one bank: direct level-0 writes, queued odd-level
+       writes, parking of L2, the L4 register, tail copy
+     - 1,600
+   * - ``lod_unit``
+     - ``u_lod``
+     - squares of the Jacobian, larger column, log2, halving, bias and clamp,
+       giving level and fraction
+     - 4,000
+   * - ``footprint_addr``
+     - ``u_footprint``
+     - for levels l and lc: scaling, texel centre, floor, weights, edge clamp,
+       bank permutation, word address
+     - 2,000
+   * - ``texel_bank`` (4)
+     - ``u_bank0`` to ``u_bank3``
+     - two ``texel_sram``, port-A address registers, port-B registers and
+       muxes, capture registers at the macro pins
+     - 3,400
+   * - ``gather``
+     - ``u_gather``
+     - bank order to footprint order for both levels, duplicates at clamped
+       edges, operand registers
+     - 1,500
+   * - ``bilinear_filter``
+     - ``u_filter``
+     - 12 horizontal and 6 vertical lerps with ``WEIGHT_BITS`` weights
+     - 8,000
+   * - ``level_blend``
+     - ``u_blend``
+     - three lerps by the 4-bit level fraction
+     - 900
+   * - ``result_queue``
+     - ``u_queue``
+     - 13-entry result queue whose head drives ``res_data``, credit count
+     - 2,000
+   * - ``axi_regs``
+     - ``u_regs``
+     - AXI4-Lite slave, bias, clamp, status and counter read mux, on ``aclk``
+     - 1,500
+   * - ``event_counters``
+     - ``u_counters``
+     - the five core-domain counters of the register map
+     - 1,000
+   * - ``clock_gate``, ``reset_ctrl``, ``texel_sram``, ``tupelo_pkg``
+     - ``u_core_reset``, ``u_axi_reset``, ``u_sram0``, ``u_sram1``
+     - wrappers of the clock gate, the reset registers and the macros, and the
+       package
+     - 600
+
+The plan comes to about 30,000 cells before scan, of which about 6,000 are
+flip-flops. The counts of ``stream_skid`` and ``result_queue`` were made for two
+and 16 entries and will come out lower. Trial synthesis replaces all counts in
+the table, and ``WEIGHT_BITS`` is then set within 7 to 9 to come nearest 31,000
+cells.
+
+Floorplan and clocking
+----------------------
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle with a 1.25:1 aspect ratio and its long edge at the
+bottom. It is sized for 48% utilization, counted as standard cells plus macros
+over the core area at synthesis, and is fixed at RTL freeze from the measured
+synthesis area. Signals route on Metal1 to Metal5.
+
+The eight macros (``u_bank<b>.u_sram<m>.u_macro``) stand in two columns of
+four, flush with the left and right core edges and with the top edge. The macro
+LEF puts all signal pins on one long edge, and a bank's two macros face each
+other across a channel of 120 um. The upper macro of a pair is placed in R0
+(pins down) and the lower in MX (pins up). The pairs stand back to back with a
+30 um gap, and no macro is rotated by 90 degrees. Macro 1 of each bank is the
+upper one. The other choice would serve as well, because the roles alternate
+from tile to tile.
+
+Each macro has a placement keep-out of 10 um on its pin side, for pin access,
+and 15 um on its other sides, so the 30 um gap between pairs holds no cells.
+Soft blockages over the last 40 um of each channel, at the spine, keep the
+placer from packing the mouth where the buses of both macros leave.
+
+========  ======  ==========  ==============
+bank      column  pair        x parity
+========  ======  ==========  ==============
+2         left    upper       even
+0         left    lower       even
+3         right   upper       odd
+1         right   lower       odd
+========  ======  ==========  ==============
+
+Regions
+~~~~~~~
+
+=============  ===============================  ==============================================
+region         size (derived below)             contents
+=============  ===============================  ==============================================
+channel        120 um x 685 um, one per bank    ``texel_bank``: port-A address registers, port-B
+                                                registers and muxes, capture registers, with
+                                                hold delay cells and tie cells beside the pins
+spine          770 to 830 um wide, between the  ``gather``, ``bilinear_filter``, ``level_blend``,
+               two macro columns                centred between the two channel heights
+bottom band    560 to 610 um high, full width   ``tile_loader`` and ``pyramid_builder`` under
+                                                the load pins, ``lod_unit`` and
+                                                ``footprint_addr`` under the request pins,
+                                                ``result_queue`` under the result pins,
+                                                ``axi_regs`` next to the left-edge pins
+=============  ===============================  ==============================================
+
+Read data and addresses run horizontally in the channels between the macro pins
+and the spine, on Metal3 and Metal5. The macros block Metal1 to Metal4, and
+Metal5 is horizontal. Vertical runs between the bottom band and a channel are
+therefore made in the spine. Level-0 write data is registered twice on its way
+up (edges 1 and 2 of the tile sequence), which costs no throughput.
+
+Pins
+~~~~
+
+The stream ports take the bottom edge, left to right, in the order of the
+abutting transform block (interface specification, Ports). Each group sits
+under the units that use it. The remaining ports sit on the left edge, in the
+bottom band's stretch below the left macro column and next to ``axi_regs``.
+
+======  ================================================  ====
+edge    ports                                             pins
+======  ================================================  ====
+bottom  ``load_data``, ``load_valid``, ``load_ready``     130
+bottom  ``req_data``, ``req_valid``, ``req_ready``        109
+bottom  ``res_data``, ``res_valid``, ``res_ready``        48
+left    ``core_clk``, ``aclk``, ``core_rst_n``,           4
+        ``aresetn``
+left    ``scan_en``, ``test_mode``, ``scan_in``,          18
+        ``scan_out``
+left    ``axi_*``                                         98
+======  ================================================  ====
+
+The bottom pins are on Metal2 at 4.8 um (ten tracks), with 96 um between the
+three streams. The row is ``284 x 4.8 + 2 x 96 = 1,555 um`` long and is
+centred on a bottom edge of about 2,170 um. The left pins are on Metal3 at
+3.78 um, which takes ``120 x 3.78 = 454 um`` of the 560 to 610 um of left edge
+below the macro column.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` and ``aclk`` enter on the left edge, and each has a tree of its
+own. The two trees are balanced against each other, since paths between the
+domains are timed as synchronous. The sixteen macro clock pins (``A_CLK`` and ``B_CLK`` of
+the eight macros) are on a separate branch of ``core_clk``, planned to arrive
+about 0.5 ns ahead of the register tree. The early branch gains read-path
+margin. It costs hold margin at the macro inputs, which is repaired with delay
+cells in the channels (see Channel width below).
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 followpins on the cell rows.
+* Horizontal Metal5 straps over the cell rows and over the macros, where they
+  cross and connect the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+  ``VSS!``).
+* Vertical TopMetal1 straps over the whole block, which are the block's supply
+  pins (``VDD``, ``VSS``).
+* Nothing on TopMetal2, which is left to the chip.
+
+``VDDARRAY!`` joins ``VDD``. Static IR drop is judged with sources where the
+chip's TopMetal2 grid, as assumed in the integration notes, crosses the
+TopMetal1 straps.
+
+Main sizes and margins
+----------------------
+
+Figures read from the kit's Liberty are quoted as read. Figures that also
+rest on a wire, tree or cell-count assumption are estimates and are marked as
+such.
+
+Outline
+~~~~~~~
+
+The macro area is fixed. The cell area is an estimate until the first
+synthesis, and the measured figure replaces it in the lines below::
+
+    A_macro = 8 x 685.49 um x 219.77 um = 8 x 150,650 um2 = 1.205 mm2
+    A_core  = (A_macro + A_cell) / 0.48
+    W       = sqrt(1.25 A_core),  H = W / 1.25
+
+We plan 0.55 to 0.65 mm2 of cells. The flip-flops alone take 0.29 mm2
+(6,000 x 49 um2 for ``sg13g2_dfrbpq_1``), and scan later adds about 16% of
+cell area (63.5 um2 for ``sg13g2_sdfrbpq_1``).
+
+The macro column is ``4 x 219.77 + 2 x 120 + 30 = 1,149 um`` high and the two
+columns are ``2 x 685.49 = 1,371 um`` wide. The spine and the bottom band take
+what is left.
+
+==================  =========  ==============  ===========  =================
+A_cell (estimate)   A_core     W x H           spine width  bottom band height
+==================  =========  ==============  ===========  =================
+0.55 mm2            3.66 mm2   2,138 x 1,710   767 um       561 um
+0.60 mm2            3.76 mm2   2,168 x 1,735   797 um       585 um
+0.65 mm2            3.87 mm2   2,198 x 1,758   827 um       609 um
+==================  =========  ==============  ===========  =================
+
+Channel width
+~~~~~~~~~~~~~
+
+A channel must hold its bank's address registers, port-B registers and muxes,
+capture registers, the hold delay cells of its two macros and the tie cells of
+their constant inputs. Each macro has about 255 constant inputs: the 156 BIST
+inputs of both ports, ``A_BM`` and ``B_BM`` (64), ``A_DIN`` (32), ``A_WEN`` and
+the two ``DLY`` inputs. The hold cells come from the early macro clock. Its
+0.5 ns lead, less 5% derate on both sides of a tree of about 2 ns, leaves about
+0.3 ns of hold credit (estimate). A register with 0.24 ns from clock to output
+(``sg13g2_dfrbpq_1`` at its lightest load, slow corner) then reaches a macro
+pin about 0.54 ns after the macro clock. The input hold is 0.85 ns
+(``A_ADDR``) to 0.98 ns (``B_DIN``), read from the slow Liberty at 0.107 ns
+slew on both pins. Each address, data and enable input (about 53 per macro,
+about 400 in the block) therefore takes one delay cell, and each sits at the
+pin it repairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 14
+
+   * - content of one channel (estimate)
+     - cells
+     - area (um2)
+   * - ``texel_bank`` share, about 190 scan flip-flops at 63.5 um2 and 660
+       other cells at about 11 um2
+     - 850
+     - 19,300
+   * - hold delay cells, ``sg13g2_dlygate4sd3_1`` at 16.3 um2
+     - 106
+     - 1,700
+   * - tie cells, 2 x 255 at 7.26 um2
+     - 510
+     - 3,700
+   * - total
+     - 1,466
+     - 24,700
+
+The channel is ``120 x 685.49 = 82,260 um2``. The pin keep-outs of its two
+macros leave 100 um of rows (26 rows of 3.78 um, 68,550 um2), which the content
+above fills to about 36%. If the placer also puts the bank writer there (about
+400 cells, some 12,000 um2 as an estimate), the fill is about 54%. The rest
+leaves room for the gather repeaters, the macro clock branch and access to
+about 750 macro pins. About 150 horizontal nets leave a channel, against about
+570 tracks on Metal3 and Metal5 (0.42 um pitch).
+
+Macro read path
+~~~~~~~~~~~~~~~
+
+The kit's slow Liberty (``RM_IHPSG13_2P_512x32_c2_bm_bist``, 1.08 V, 125 C)
+gives ``A_CLK`` to ``A_DOUT`` rise of 6.62 ns at 0.107 ns clock slew and 10 fF
+load (6.56 to 6.86 ns over the table, fall about 0.1 ns less). The read is
+captured by a register at the macro pins.
+
+==================================================  ==========
+item                                                ns
+==================================================  ==========
+``core_clk`` period                                 8.695
+macro clock to output, slow corner                  6.62
+the same with 5% derate                             6.95
+setup uncertainty                                   0.25
+capture register setup (``sg13g2_dfrbpq_1``)        about 0.15
+left for the wire from ``A_DOUT`` to the register   about 1.3
+==================================================  ==========
+
+This is before the early macro clock, which adds up to 0.5 ns less the derate
+between the two branches. After scan replacement the capture register is
+``sg13g2_sdfrbpq_1``, whose setup is about 0.3 ns at these slews, and that
+takes 0.15 ns of the margin. Because the register sits at the pin and the
+wire is a few tens of microns, the margin is ample.
+
+The macro inputs have ample setup margin, even with the early clock. The slow
+Liberty gives a negative address setup over its whole table (-0.73 ns at
+0.107 ns slews), -0.86 ns for ``B_DIN`` and 0.32 ns for ``A_MEN`` (0.97 ns at
+the slowest slews).
+
+Gather
+~~~~~~
+
+The longest gather run goes from the far end of a channel, at the outer core
+edge, to the centre of the spine. That is half the core width (about 1,080 um)
+plus half the height between the two channel centres (about 295 um), which
+is about 1.4 mm. The estimate below uses the slow standard-cell Liberty at 0.2 ns slew
+and the platform's wire RC, and assumes that the buses run in the channels and
+do not detour round the macros.
+
+===================================================================  ==============
+item (estimate)                                                      ns
+===================================================================  ==============
+capture register clock to output (``sg13g2_sdfrbpq_1``, 30 fF)       0.5
+1.4 mm on Metal3 and Metal5, five ``sg13g2_buf_8`` repeaters         1.2
+macro select (mux2) and bank select (mux4), with select fan-out      1.0
+operand register setup (``sg13g2_sdfrbpq_1``)                        0.3
+5% derate on the path                                                0.15
+setup uncertainty                                                    0.25
+total                                                                about 3.5
+===================================================================  ==============
+
+That is about 3.5 ns of the 8.695 ns cycle.
+
+Tile tail
+~~~~~~~~~
+
+Q is the transfer edge of the 256th quad. At one tile every 288 cycles, the 256
+quads of a tile leave 32 cycles free, so the first quad of the next tile is due
+at ``Q + 33``. The tail runs as follows.
+
+* The tile is built at ``Q + 26``.
+* The earliest commit is ``C = Q + 26``, when the last request has already
+  transferred.
+* ``load_ready`` is high again from ``C + 3`` (drain count 3).
+* The first quad of the next tile can transfer from ``C + 4 = Q + 30``.
+
+The next tile can thus start three cycles before it is due. For it to start at
+``Q + 33``, the commit and therefore the last request must come at or before
+``Q + 29``. A mark before ``Q + 26`` costs request cycles. In the sustained
+workload the mark is therefore due between ``Q + 26`` and ``Q + 29``.
+
+Credit cap
+~~~~~~~~~~
+
+Full rate needs 13 credits. With a request at each edge and ``res_ready``
+high, a request that transfers at edge E returns its credit at ``E + 12``.
+Just after edge E the requests of edges ``E - 11`` to E hold 12 credits. The
+``req_ready`` for edge ``E + 1`` is registered at edge E, before the result of
+``E - 11`` leaves, so the transfer at ``E + 1`` needs a 13th credit. With 12
+credits one request cycle in 13 is lost.
+
+The latency limit allows no more than 13. A request that transfers at edge E
+holds a credit, and with N credits at most N - 1 results are ahead of it, queued
+or in the pipeline. If ``res_ready`` is high at each edge after E, one of them
+leaves at each edge and the result of the request leaves by ``E + N`` (and not
+before ``E + 12``). The worst case is a request accepted while ``res_ready`` is
+still low, with N - 1 results queued. With 13 credits that is 13 cycles. With 14
+it is 14 cycles, one more than the specification's limit. When ``res_ready`` is
+also high at the transfer edge, a result leaves at that edge and the bound is
+N - 1, which is the 12 cycles of the sustained state after a stall.
+
+The result queue is 13 deep so that it holds all outstanding results when
+``res_ready`` stays low.

@@ -1,0 +1,130 @@
+Tupelo-MIP design review
+========================
+
+The architecture plan was reviewed before any design work, from the
+requirements and the plan alone, by working concrete cases through it and
+recomputing its budgets. Findings R1 to R6 come from that review. N1 and N2
+come from a second review of the plan after it was changed, and led to the
+``last`` bit and to the cap of 13 credits.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A tile arrives with gaps, so its last quad is late, and the next tile
+       is already waiting when it commits at C. With ``load_ready`` raised at
+       C, the first quad of the next tile writes word 0 of each even-role
+       macro at about C + 3. A request accepted at C - 1 near texel (0, 0)
+       reads the retired tile's word 0 at C + 5 and gets the new texel, or
+       meets a write of that word at the same edge. The 288-cycle workload
+       does not reach this case.
+     - high
+     - ``load_ready`` stays low after the commit for a drain count of 3, the
+       sampler's read edge (6) minus the loader's level-0 write edge (3). The
+       first write of the next tile then lands at C + 7, after the last read
+       at C + 6.
+     - bench run ``gapped``, with the macro model flagging a read and a write
+       of one word at one edge
+   * - R2
+     - A request in each cycle, ``res_ready`` low for 40 cycles, then high. With
+       16 credits the queue fills. Afterwards one result leaves and one
+       request enters at each edge, the queue does not drain, and each later
+       result leaves 15 cycles after its request while the port is ready.
+     - high
+     - Credits cap the requests in flight plus the queued results, and the
+       queue has the same depth. The cap was first set to 14 and is now 13
+       (N2).
+     - bench run ``backpressure``
+   * - R3
+     - With the credit taken when a request leaves the two-entry port
+       register, two requests can wait there while ``res_ready`` is low across
+       a commit. They carry the retired tile's role, enter the pipeline after
+       the next tile has begun writing, and read its texels. The drain count
+       covers only the pipeline.
+     - medium
+     - The credit is taken when a request transfers at the port, so
+       ``req_ready`` is high only when the request can enter the square stage
+       at the next edge. The port register now holds one entry.
+     - bench run ``commit_stall``
+   * - R4
+     - In ``shift`` the flip-flops that drive ``A_MEN``, ``A_ADDR``,
+       ``B_MEN``, ``B_WEN`` and ``B_ADDR`` carry random data. With eight
+       macros and about 750 shift cycles per load, about half the loads hold
+       a read and a write of one word at one edge. The SRAM model reports it,
+       and the scan shift simulation fails.
+     - medium
+     - ``texel_sram`` holds both ``MEN`` inputs low while ``scan_en`` is high.
+       In ``func``, ``scan_en`` is 0 by case analysis.
+     - scan shift simulation through all chains with the collision-flagging
+       SRAM model (not written or run yet)
+   * - R5
+     - With the macro clock 0.5 ns early, 5% derate on a tree of about 2.2 ns
+       leaves about 0.3 ns of hold credit. A register with 0.24 ns from clock
+       to output reaches a macro pin 0.54 ns after the macro clock, against an
+       input hold of about 0.8 to 1.0 ns. About 400 inputs therefore need a
+       delay cell. About 255 constant inputs per macro take a tie cell each, 2,040
+       in all. The cell estimate carried none of these.
+     - low
+     - The cells are placed in the channels beside the pins, and the channel
+       width is sized for them. The cell-count comparison uses logic cells at
+       synthesis with buffers and ties aside, as the sign-off size check does.
+     - placed and routed runs in ``runs/``: cell and area breakdown, hold
+       slack at the slow and fast corners
+   * - R6
+     - The smallest flip-flop of the kit is 49 um2, and 6,000 flip-flops take
+       0.29 mm2. The first estimate of 0.45 mm2 of cells would leave about
+       6.5 um2 for each other cell, less than a nand2. Scan flip-flops
+       (63.5 um2) add about 16% of cell area, which was not counted.
+     - low
+     - The plan expects 0.55 to 0.65 mm2 of cells, and the outline is sized
+       at RTL freeze from the measured synthesis area.
+     - trial synthesis area in ``runs/``, and the outline derivation in the
+       specification (Main sizes and margins)
+   * - N1
+     - Nothing ties a request to its tile. The transform block holds its last
+       requests for tile N while ``req_ready`` is low, for example with the
+       credits used up behind a low ``res_ready``. Tile N+1 commits, the held
+       requests transfer after the commit, and they read tile N+1 at the
+       coordinates meant for tile N. The results are wrong and nothing flags
+       them.
+     - high
+     - The request carries a ``last`` bit (``req_data[106]``). A built tile
+       commits only once the resident tile's last request has transferred,
+       and ``req_ready`` is low between that request and the commit.
+     - bench run ``last_early``, and the marks of the ``workload`` run
+   * - N2
+     - Fourteen credits allow a 14-cycle latency with the result port ready
+       throughout. ``res_ready`` is low until 13 results are queued, a 14th
+       request transfers while it is still low, and it then stays high. The
+       13 results ahead leave at the next 13 edges and the last one an edge
+       later, 14 cycles after its request.
+     - high
+     - Credits and the result queue are capped at 13, the least that
+       sustains one request per cycle with the 12-cycle pipeline and a
+       registered ``req_ready``. The reserve stage is withdrawn, because
+       spending it would need a 14th credit.
+     - bench runs ``latency13`` and ``backpressure``
+
+None of the covering runs had been made when this table was written. The
+testbench and the layout flow were in progress, and the scan shift simulation
+did not exist, so R4 in particular has no covering run yet.
+
+Cases that held
+---------------
+
+* The storage regions keep port A and port B apart in both tile roles while
+  both tiles are live.
+* The busiest odd-role port B (banks 2 and 3 in quad rows 7 and 15) needs 14
+  writes in 16 cycles, which a three-entry queue absorbs.
+* The macro read path, the gather, the channel exits, the pin edges, the
+  12-cycle latency and the power and IR estimate closed on the recomputed
+  numbers.
