@@ -1,0 +1,297 @@
+Tupelo-MIP verification
+=======================
+
+The block is verified by one self-checking testbench, ``tupelo_tb``
+(``tb/tupelo_tb.sv``), written from the specification and the interface
+specification. It drives the design through its ports only, instantiates it
+once as ``dut``, and compares every result, all 46 bits and in order, with a
+value computed by the reference model. The bench never writes files and uses
+no DPI.
+
+Reference model
+---------------
+
+``model/tupelo_model.py`` implements the specification bit for bit: the
+pyramid with half-up rounding, the level of detail with the log2 table, bias
+and clamp, the coordinates, weights and edge clamp at each level, the
+bilinear lerps, the level blend and the result word. ``WEIGHT_BITS`` is read
+from ``rtl/tupelo_pkg.sv`` unless it is given on the command line, and the
+bench refuses vectors made for another value. The only ordering the model
+knows is the one the specification defines: a request reads the tile that
+follows the last ``last`` request before it.
+
+The model also walks the storage map. For both roles it maps every
+(level, x, y) and every scratch slot to its macro, bank and word, and fails
+if a word is claimed twice or lies beyond the macro. This is the practice of
+the reference document *Capacity Scaling* (CXL, module 11, "Exactly One
+Target"): walk every boundary and count the claims on each target rather
+than look at the target alone, since a priority decode always produces some
+answer. The bench's decode walk then shows that the RTL follows that map.
+
+Vectors
+-------
+
+``model/gen_cases.py`` writes ``tests/cases/`` with fixed seeds. Every file
+starts with a line naming its generator. ``python3 model/gen_cases.py
+--check`` regenerates into a temporary folder and fails if any committed file
+differs, and ``tb/run_bench.sh`` runs it before every build.
+
+===========================  =================================================================
+file                         contents, one hexadecimal word per line
+===========================  =================================================================
+``tiles.hex``                nine tiles of 256 quads (128 bits, word k at [32k+31:32k])
+``<run>.req.hex``            ``{expected result[45:0], request[106:0]}``, one row per request
+``<run>.alt.hex``            the result under the settings after a change, for the runs that
+                             change bias or clamp under traffic (``axi_reset``, ``axi_order``)
+``<run>.param.hex``          tiles in load order, the segment table and the weight bits
+===========================  =================================================================
+
+A run's rows fall into segments. A segment reads one tile with one bias and
+clamp setting, and its entry gives the first row, the row count, the tile,
+the settings and whether the tile changes after it. Tiles 0 to 4 are random,
+tiles 5 to 7 are the ramps of the decode walk, and tile 8 mixes 0, 1023 and
+random channel values. The bench sets the ``last`` bit itself, so one set of
+rows serves whatever edge a run chooses for the mark.
+
+Testbench
+---------
+
+``core_clk`` has the period given by ``+period_ns`` (8.695 ns by default), and
+``aclk`` toggles at every ``core_clk`` rising edge in the same process, so
+each ``aclk`` rising edge is a ``core_clk`` rising edge. Both resets are held
+from time zero for six cycles.
+
+Every port is sampled at each ``core_clk`` rising edge before the design
+updates, and every decision is made from these samples at the falling edge,
+where the bench also drives its inputs. A transfer is therefore counted
+exactly as the design sees it. The AXI master changes its signals only after
+an ``aclk`` edge.
+
+The bench keeps its own copy of the tile sequence from what it sees at the
+ports: the 256th quad Q of each tile, the build edge Q + 26, the ``last``
+request, the commit C and the role. The checks below run in every run.
+
+* Every result equals the model's value for the oldest outstanding request.
+  A mismatch prints the request's row, its tag, the expected and the received
+  word, and the run ends with ``BENCH FAIL``.
+* Requests outstanding (accepted and not yet returned) never exceed 13, and no
+  request is accepted while 13 are outstanding.
+* A request whose result port was ready at every edge after its transfer
+  returns within 13 cycles.
+* ``req_ready`` is low while no tile is resident and between a ``last``
+  request and the commit.
+* ``load_ready`` is low from the 256th quad to C + 3 and high at C + 4.
+* While ``core_rst_n`` is held, ``load_ready``, ``req_ready`` and
+  ``res_valid`` are low. After the release R, ``load_ready`` is low at R + 1
+  and high at R + 2.
+* A result waiting for ``res_ready`` keeps ``res_valid`` and ``res_data``.
+* The AXI slave raises ``axi_awready`` and ``axi_wready`` together, never with
+  a response pending, answers OKAY, holds each response until it is taken,
+  and keeps its readies and valids low while ``aresetn`` is held.
+
+The bench's counts follow the register definitions of the interface
+specification, and a counter read is compared with the count up to the edge
+before the read address transfers. A write of bias or clamp at ``aclk`` edge
+W is taken to reach every request that transfers at an edge E >= W - 2. Each
+run has a watchdog of 20,000 core cycles.
+
+SRAM model
+----------
+
+``tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv`` has the module name and ports of
+the kit's view and behaves as the kit's behavioural model: a read, write or
+write-through at the rising edge, the bit mask, read data held until the next
+read, and the BIST multiplexers. It reports an ``$error`` for a read on one
+port and a write of the same word on the other at one edge, and for two
+writes of one word. Following the reference document *Dual-port RAM
+corruption campaign*, read data is still compared through a collision, so a
+collided read returns the inverted word and two writes leave an inverted
+word. A bench that only counted collisions could miss one that a two-state
+simulator resolves quietly. An unknown enable, or an unknown address with an
+enable, is an ``$error`` in four-state simulators, and so are ``A_DLY`` or
+``B_DLY`` not tied high. The first four edges of each port are not checked,
+because the design's flip-flops hold arbitrary values until its reset
+register has acted.
+
+Test plan
+---------
+
+``tb/run_bench.sh`` checks the vectors, builds the bench with Verilator
+(two threads) under ``build/verif/`` and runs every entry below with
+``+period_ns=8.695``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - ``+test=``
+     - drives
+     - checks
+     - covers
+   * - ``workload``
+     - five random tiles at one every 288 cycles, 256 back-to-back quads; a
+       random-warp request offered at every edge, ``res_ready`` high; the
+       ``last`` marks at Q + 26, 27, 28 and 29 of the next tile
+     - results; the four figures below, with the bench failing on a lost
+       request cycle or a load stall
+     - throughput and latency targets, the commit window (Tile tail), N1
+   * - ``decode``
+     - three ramp tiles; the first two are walked at every texel centre of
+       every level with ``LEVEL_CLAMP`` minimum = maximum, after the next tile
+       is built
+     - every texel of both roles, including the copied L2 words
+     - level and bank decode, storage map
+   * - ``core_reset``
+     - ``core_rst_n`` low for 40 cycles during a load, with requests and
+       results in flight and ``res_ready`` toggling; valid held on both
+       streams during the reset; AXI writes and reads during it; a quad
+       offered in the first cycle after it
+     - nothing accepted in reset; first quad at R + 2; counters and status
+       read as reset values; results after the reset with the bias written
+       during it; role 0 first; counters afterwards. A second reset with
+       ``test_mode`` high, where ``load_ready`` rises one edge earlier
+     - core reset alone, first transfer after it
+   * - ``axi_reset``
+     - ``aresetn`` for four ``aclk`` cycles with a write response, a second
+       write behind it and a read response pending, the core streaming with
+       bias -24 and clamp 1..3; a read and a write offered in the first
+       ``aclk`` cycle after the release
+     - responses dropped; the dropped write never lands; results switch to
+       bias 0 and clamp 0..5 by the rule E >= W - 2; first read at the second
+       ``aclk`` edge; no core stall; ``SAMPLE_COUNT`` keeps counting
+     - AXI reset alone, first transfer after it
+   * - ``backpressure``
+     - requests at every edge; ``res_ready`` low for 1, 2 and so on up to 13
+       cycles, 24 cycles apart, then low for 40 cycles
+     - results in order; 13 outstanding at the end of the long stall; every
+       request after the return within 13 cycles. The short stalls leave the
+       queue at every depth while the pipeline still pushes, so it takes a
+       push and a pop at one edge at each depth
+     - R2, result queue
+   * - ``commit_stall``
+     - ``last`` before the next tile is built, then ``res_ready`` low across
+       the commit with a request waiting, 30 cycles past it; the third tile
+       loads right after the commit
+     - each result from its own tile; the commit happens with results held
+     - R3
+   * - ``gapped``
+     - the next tile arrives with an idle cycle after every 16 quads, so its
+       last quad comes 270 cycles after the commit; the tile after it waits at
+       the commit; the last 16 requests of the retired tile read its first
+       quads at levels 0 and 1
+     - first quad of the waiting tile exactly at C + 4; results; no collision
+       in the SRAM model
+     - R1, drain count
+   * - ``extremes``
+     - Jacobian terms 0, +-1, +-32767 and -32768; bias -128 and +127;
+       minimum above maximum; clamp 5..5, 7..6 and 0..0; coordinates 0 and
+       8191 and texel centres at both edges; a tile of 0, 1023 and random
+       channels. Then a sweep of the leading-one position p of M from 0 to 31
+       with mantissas 0, 31 and random, in four bias bands (+127, +48, -32,
+       -80) that put every p inside the clamp window
+     - results
+     - level of detail, log2 table, clamp and edge rules
+   * - ``axi_order``
+     - reset values, unmapped and unaligned addresses, write and read back,
+       strobes, writes to read-only registers; a read and a write of one
+       register at one edge; counter reads while counting; bias and clamp
+       written under traffic
+     - old value at the shared edge; counters against the bench's counts;
+       ``STATUS`` while loading, with a ``last`` waiting and with a built
+       tile waiting; results by E >= W - 2
+     - register map and ordering cases
+   * - ``last_early``
+     - ``last`` with no next tile loading (30 cycles of wait), then ``last``
+       in the middle of the next load, requests waiting each time
+     - ``req_ready`` low until the commit; the first request at C + 1 reads
+       the new tile
+     - N1
+   * - ``latency13``
+     - ``res_ready`` low for 40 cycles; then 12 results queued, one more
+       request accepted with ``res_ready`` still low, and ``res_ready`` high
+       from the next edge with a 14th request offered
+     - 13 outstanding under the stall; the 13th request within 13 cycles;
+       the 14th refused while 13 are outstanding
+     - N2, Credit cap
+   * - ``random``
+     - eight tiles with their own bias and clamp; loads at once or later,
+       with or without gaps; ``last`` early, near the build edge or late;
+       ``res_ready`` and request gaps from a fixed xorshift sequence
+     - results and every check above under mixed traffic
+     - interaction of the cases above
+
+Decode walk values
+~~~~~~~~~~~~~~~~~~
+
+A ramp tile k (k = 0, 1, 2) has ``Y = 32 x + 8 + k``, ``Cb = 32 y + 8 + k``
+and ``Cr = 256 (k + 1)`` at level 0. Box filtering keeps a ramp a ramp, and
+with a slope of 32 every average is exact, so the texel at (x, y) of level n
+has ``Y = 32 (2^n x + (2^n - 1) / 2) + 8 + k`` and the same in y for Cb. The
+positions ``2^n x + (2^n - 1) / 2`` of different levels never coincide, so Y
+names the level and the column and Cb the level and the row. Cr names the
+tile. No two texels of the three tiles share a value, and a texel read from a
+word that another texel of either role also uses returns a value that the
+model does not expect. A centre sample has zero weights and a level fraction of
+0, so the result is exactly the texel at the footprint's first corner.
+
+The walk of each tile runs after the next tile is built, so a write of the
+next tile into a live region shows as a wrong value, and a write at the same
+edge as a read shows in the SRAM model.
+
+Workload figures
+~~~~~~~~~~~~~~~~
+
+========================  =================================================================
+figure                    definition
+========================  =================================================================
+``sample_rate_pct``       accepted requests per edge from the first commit to the last
+                          request, in percent
+``stall_cycles``          edges with ``req_valid`` high, ``req_ready`` low, a tile resident
+                          and ``res_ready`` high
+``max_latency_cycles``    largest edge difference between a result and its request
+``load_stall_cycles``     edges with ``load_valid`` high and ``load_ready`` low
+========================  =================================================================
+
+Run lengths
+~~~~~~~~~~~
+
+The twelve runs take about 0.5 s together on the RTL, built with Verilator 5.046 on
+two threads, against the specification's budget of 40 s for all runs. The
+build takes about 20 s. The random run draws its traffic from its own
+xorshift sequence, not from ``$urandom``, so a netlist simulation that reseeds
+``$urandom`` sees the same traffic.
+
+==================  ========  ===========  ============
+run                 requests  core cycles  tiles loaded
+==================  ========  ===========  ============
+``workload``        1,315     1,623        5
+``decode``          2,730     3,847        3
+``core_reset``      371       1,243        4, one cut by the reset
+``axi_reset``       280       689          2
+``backpressure``    640       1,095        1
+``commit_stall``    580       938          3
+``gapped``          400       708          3
+``extremes``        540       1,067        1
+``axi_order``       493       1,519        3
+``last_early``      220       1,011        3
+``latency13``       160       539          1
+``random``          1,103     2,830        8
+==================  ========  ===========  ============
+
+Limits of the bench
+-------------------
+
+* ``scan_en`` stays low and ``scan_in`` is never driven. The ``MEN`` gating
+  of ``texel_sram`` and the chains belong to the scan shift simulation.
+* ``aresetn`` is never applied with ``test_mode`` high.
+* The status bits are read only where the tile sequence is steady for several
+  edges, since the interface specification does not fix the edge at which
+  ``LOADING`` or ``BUILT`` changes.
+* Where the bench needs the edge at which a tile is built or commits, it
+  computes it from the specification (Q + 26 and the commit rule). A design
+  that committed later would show as wrong ``req_ready`` or ``load_ready``
+  edges, not as wrong results.
+* A run that ends early through the SRAM model's ``$error`` stops at that
+  edge under Verilator, so later mismatches of that run are not printed.
+* The X checks of the SRAM model act only in four-state simulators, because
+  Verilator resolves X to 0 or 1.
