@@ -42,7 +42,8 @@ module result_queue
       occupied <= occupied >> 1;
 
   always_ff @(posedge clk)
-    assert (!(push_valid && occupied[CREDITS-1]));
+    if (rst_n)
+      assert (!(push_valid && occupied[CREDITS-1]));
 
   // ENTRIES
   // On a pop every entry moves one place towards the head, and a push

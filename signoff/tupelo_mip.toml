@@ -24,3 +24,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL only declares the ports"
+
+[[fault]]
+patch = "tests/faults/reset_unconnected.patch"
+command = "tests/xcheck/run.sh"
+says = "XCHECK FAIL"
