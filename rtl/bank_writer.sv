@@ -198,15 +198,7 @@ module bank_writer
   logic [TEXEL_BITS-1:0] held_l4;
   logic                  held_l2_write;
   logic                  held_l4_write;
-  logic                  held_l2_clk;
   logic                  held_l4_clk;
-
-  clock_gate u_held_l2_gate (
-    .clk         (clk),
-    .enable      (l2_final),
-    .test_enable (scan_en),
-    .gated_clk   (held_l2_clk)
-  );
 
   clock_gate u_held_l4_gate (
     .clk         (clk),
@@ -217,18 +209,37 @@ module bank_writer
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      held_l2_valid <= 1'b0;
       held_l4_valid <= 1'b0;
     end else begin
-      held_l2_valid <= l2_final | (held_l2_valid & ~held_l2_write);
       held_l4_valid <= mine[4] | (held_l4_valid & ~held_l4_write);
     end
 
-  always_ff @(posedge held_l2_clk or negedge rst_n)
-    if (!rst_n)
-      held_l2 <= '0;
-    else
-      held_l2 <= level_texel[2];
+  // Only bank 3 holds the texel (7, 7) that completes level 2 with the last quad.
+  if (BANK == 3) begin : g_held_l2
+    logic held_l2_clk;
+
+    clock_gate u_held_l2_gate (
+      .clk         (clk),
+      .enable      (l2_final),
+      .test_enable (scan_en),
+      .gated_clk   (held_l2_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        held_l2_valid <= 1'b0;
+      else
+        held_l2_valid <= l2_final | (held_l2_valid & ~held_l2_write);
+
+    always_ff @(posedge held_l2_clk or negedge rst_n)
+      if (!rst_n)
+        held_l2 <= '0;
+      else
+        held_l2 <= level_texel[2];
+  end else begin : g_no_held_l2
+    assign held_l2_valid = 1'b0;
+    assign held_l2       = '0;
+  end
 
   always_ff @(posedge held_l4_clk or negedge rst_n)
     if (!rst_n)

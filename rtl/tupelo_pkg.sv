@@ -36,7 +36,6 @@ package tupelo_pkg;
   parameter int DRAIN_CYCLES   = READ_EDGE - L0_WRITE_EDGE;
 
   // SAMPLER
-  parameter int PIPE_CYCLES = 12;            // request transfer to result transfer
   parameter int CREDITS     = 13;            // requests in flight plus results queued
 
 endpackage
