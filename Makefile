@@ -89,3 +89,17 @@ place-report: $(RESULTS)/5_3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# VERIFICATION AND CI
+.PHONY: bench vectors xcheck ci
+bench:
+	tb/run_bench.sh
+
+vectors:
+	python3 model/gen_cases.py
+
+xcheck:
+	tests/xcheck/run.sh
+
+ci:
+	tests/run_ci.sh

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and reports each one.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+# FUNCTION
+step vectors python3 model/gen_cases.py --check
+step signoff_function signoff run signoff/tupelo_mip.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
+step four_state tests/xcheck/run.sh
+
+# FLOW THROUGH PLACEMENT
+step flow make repair
+step floorplan_targets make check-floorplan
+step signoff_early make early
+
+grep -h "^SIGNOFF\|^figures" build/ci/signoff_function.log build/ci/signoff_early.log 2>/dev/null
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
