@@ -114,9 +114,11 @@ Findings
        spending it would need a 14th credit.
      - bench runs ``latency13`` and ``backpressure``
 
-None of the covering runs had been made when this table was written. The
-testbench and the layout flow were in progress, and the scan shift simulation
-did not exist, so R4 in particular has no covering run yet.
+Status of the covering runs: the bench runs for R1 to R3, N1 and N2 pass on
+the RTL (commit 588c6bc, every result compared with the model, no collision
+reported by the macro model). R5 and R6 have their trial figures in runs r01
+and r02. Hold slack after repair, for R5, and the scan shift simulation, for
+R4, wait for the clock tree and the stitched chains and have not been run.
 
 Cases that held
 ---------------
@@ -124,7 +126,9 @@ Cases that held
 * The storage regions keep port A and port B apart in both tile roles while
   both tiles are live.
 * The busiest odd-role port B (banks 2 and 3 in quad rows 7 and 15) needs 14
-  writes in 16 cycles, which a three-entry queue absorbs.
+  writes in 16 cycles. The review expected a three-entry queue; with the
+  writes registered and one pop a cycle, a search over every quad spacing
+  showed that two entries suffice, and the bank writer has two.
 * The macro read path, the gather, the channel exits, the pin edges, the
   12-cycle latency and the power and IR estimate closed on the recomputed
   numbers.

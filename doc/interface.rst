@@ -77,7 +77,9 @@ address  name                type  reset     fields
 0x1C     RESULT_STALL_COUNT  RO    0         cycles with res_valid high and res_ready low
 =======  ==================  ====  ========  ===============================================================
 
-Counters are 32 bits, wrap, and clear only on a core reset.
+Counters are 32 bits, wrap, and clear only on a core reset. LOADING is set
+from the transfer of a tile's first quad to its build edge (Q + 26), and BUILT
+from the build edge to the commit edge.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -107,14 +109,14 @@ quad after the 256th, before C + 4                impossible: ``load_ready`` is 
 write to LOD_BIAS or LEVEL_CLAMP at aclk edge W   a request that transfers at core edge E uses the new value if
 while requests are in flight                      E >= W - 2, the old one otherwise (the value is read in the lod stage)
 AXI read and write of one register at one edge    the read returns the old value
-counter read while counting                       the value counts every event up to the edge before the address transfer
+counter read while counting                       the value counts every event up to the core edge before the address transfer
 core reset alone in mid-traffic                   transfers at the edge that samples ``core_rst_n`` low are discarded;
                                                   readies and ``res_valid`` fall after it; results in flight are lost
 first transfer after the core reset ends          ``load_ready`` rises one edge after the edge that samples
                                                   ``core_rst_n`` high; the first quad starts a tile with role 0
 AXI reset alone in mid-traffic                    the slave drops its pending responses and readies; bias and clamp
                                                   return to 0 and 0x50 and the core uses them at once
-first transfer after the AXI reset ends           ``axi_arready`` rises one edge after the edge that samples
+first transfer after the AXI reset ends           ``axi_arready`` rises one aclk edge after the edge that samples
                                                   ``aresetn`` high; ``axi_awready``/``axi_wready`` follow the write rule
 result port held low                              results wait in the queue in order; ``req_ready`` falls when 13 are
                                                   in flight or queued; nothing is dropped

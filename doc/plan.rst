@@ -128,6 +128,29 @@ The tile is *built* at edge ``Q + 26``, where Q is the transfer edge of its
 256th quad. Every write of the tile is sampled by its macro at or before that
 edge, which the bank writers assert.
 
+Bank 3 has the busiest tail, because the last quad completes L1 (15, 15),
+L2 (7, 7), L3 (3, 3) and L4 (1, 1) there. With back-to-back quads its port-B
+schedule is as follows (edges at which the macro samples).
+
+=============  ==============================  ==================================
+edge           odd-role macro                  even-role macro
+=============  ==============================  ==================================
+Q + 1          write L2 (5, 7) to scratch 14   L0 of quad 253
+Q + 2          write L1 (13, 15)               L0 of quad 254
+Q + 3          read scratch 0                  L0 of quad 255
+Q + 4          write L1 (15, 15)
+Q + 5          read scratch 1                  write L2 (7, 7) directly
+Q + 6          write L3 (3, 3)                 copy of scratch 0
+Q + 7          read scratch 2                  write L4 (1, 1)
+Q + 8 to Q+19  read scratch 3 to 14            each copy 3 edges after its read
+Q + 20 to 22                                   copies of scratch 12 to 14
+=============  ==============================  ==================================
+
+The last write of any bank lands at ``Q + 23`` (bank 2), three edges before the
+build. A search over every spacing of the quads gives no later write. The
+odd-level queue of each bank writer has two entries, which covers every quad
+spacing in the same search, and an assertion guards it.
+
 Commit
 ~~~~~~
 
@@ -200,7 +223,8 @@ Level of detail
 
    G is log2 of the larger squared column length in units of 1/32.
 4. Halving and the 1/16-level unit give ``lod = (G + 2) >>> 2`` (arithmetic
-   shift, so half up). lod is in 1/16 level and lies in -128 to 127.
+   shift, so half up). lod is in 1/16 level and lies in -128 to 120, since M is
+   at most 2^31.
 5. Bias gives ``b = lod + LOD_BIAS``, with the register taken as signed 1/16
    level.
 6. Clamp gives ``c = min(max(b, lo), hi)`` with ``lo = 16 min(MIN_LEVEL, 5)``
@@ -388,11 +412,16 @@ together.
        package
      - 600
 
-The plan comes to about 30,000 cells before scan, of which about 6,000 are
-flip-flops. The counts of ``stream_skid`` and ``result_queue`` were made for two
-and 16 entries and will come out lower. Trial synthesis replaces all counts in
-the table, and ``WEIGHT_BITS`` is then set within 7 to 9 to come nearest 31,000
-cells.
+The plan came to about 30,000 cells before scan, of which about 6,000 were
+flip-flops. The first synthesis gives 30,465 logic cells (buffers and ties
+aside) with 4,676 flip-flops and 98 clock gates at ``WEIGHT_BITS`` 8, against
+29,059 at 7 and 31,837 at 9 (run r01), so ``WEIGHT_BITS`` stays at 8, the
+value nearest 31,000. The table keeps the planned counts. The generic counts
+per unit from the trial (Yosys, before mapping) were lod_unit 4,618,
+footprint_addr 781, gather 1,396, bilinear_filter 9,187, level_blend 756,
+result_queue 1,298, axi_regs 411, event_counters 475 and pyramid_builder
+3,791. The planned size of about 31,000 cells stands, since the block comes
+within 2% of it.
 
 Floorplan and clocking
 ----------------------
@@ -522,7 +551,20 @@ synthesis, and the measured figure replaces it in the lines below::
     A_core  = (A_macro + A_cell) / 0.48
     W       = sqrt(1.25 A_core),  H = W / 1.25
 
-We plan 0.55 to 0.65 mm2 of cells. The flip-flops alone take 0.29 mm2
+The first synthesis (run r01, ``WEIGHT_BITS`` 8) measured 471,615 um2 of cells
+without ABC's buffers, 8,727 of which it inserts and the floorplan removes.
+That gives::
+
+    A_core = (471,615 + 1,205,201) um2 / 0.48 = 3.49 mm2
+    core   = 2089.44 x 1670.76 um, die 2109.60 x 1693.44 um
+
+The core edges are rounded to the placement sites and rows, and the die adds
+margins of 10.08 um at the sides and 11.34 um at the top and bottom so that the
+core lies on the routing tracks. This outline is fixed at RTL freeze, which has
+not been declared yet. The spine is then 718 um wide and the bottom band 522
+um high, a little less than the estimates below.
+
+We had planned 0.55 to 0.65 mm2 of cells. The flip-flops alone take 0.29 mm2
 (6,000 x 49 um2 for ``sg13g2_dfrbpq_1``), and scan later adds about 16% of
 cell area (63.5 um2 for ``sg13g2_sdfrbpq_1``).
 

@@ -285,8 +285,10 @@ Limits of the bench
   of ``texel_sram`` and the chains belong to the scan shift simulation.
 * ``aresetn`` is never applied with ``test_mode`` high.
 * The status bits are read only where the tile sequence is steady for several
-  edges, since the interface specification does not fix the edge at which
-  ``LOADING`` or ``BUILT`` changes.
+  edges. The interface specification now fixes the edges at which ``LOADING``
+  and ``BUILT`` change, and the bench does not yet check them at those edges.
+* The bench cannot see the port register, so design review R3's "no request
+  waits in the port register" is shown by results only, not by an assertion.
 * Where the bench needs the edge at which a tile is built or commits, it
   computes it from the specification (Q + 26 and the commit rule). A design
   that committed later would show as wrong ``req_ready`` or ``load_ready``
@@ -295,3 +297,22 @@ Limits of the bench
   edge under Verilator, so later mismatches of that run are not printed.
 * The X checks of the SRAM model act only in four-state simulators, because
   Verilator resolves X to 0 or 1.
+
+Mutants
+-------
+
+``signoff run --only mutants`` (run in CI at every landing) caught 26 of 30
+mutants over all modules and 19 of 20 in control logic on commit 588c6bc. The
+five survivors were read one by one, and no port stimulus that we could find
+separates them from the design:
+
+* ``u_pyramid.g_level[2].line_load`` and ``g_level[5].line_load`` stuck at 1:
+  the line buffer entry is loaded again on the odd row, with a pair sum that
+  is overwritten at the next even row before any read.
+* ``u_bank1.g_port_b[1].write_q``, ``u_pyramid.g_level[3].out_valid`` and
+  ``u_loader.last_quad`` lose their reset: each is reloaded from reset
+  logic at the first clock edge of the reset, which lasts longer than one
+  edge in every use.
+
+They stay listed here as survivors; a later bench that can tell them apart
+will be added if one is found.

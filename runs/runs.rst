@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Figures are from the tools'
+own reports of that run, at the slow corner (1.08 V, 125 C) unless a column
+says otherwise. Timing before the clock tree uses ideal clocks. A dash means
+that the stage was not reached, so the figure does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 8 8 14 10 8 18
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns), slow / fast
+     - overflow
+     - DRC
+     - cell area (um2), cells
+   * - r01
+     - 0d4d038
+     - synthesis, ``WEIGHT_BITS`` 7, 8, 9
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 471,615 without ABC buffers (8); 30,465 logic cells (8)
+   * - r02
+     - 0d4d038
+     - detailed placement, repaired
+     - +0.392 (func), +0.213 (flow SDC)
+     - 0
+     - -0.708 / -0.289, not repaired
+     - 0 (global-route estimate)
+     - --
+     - 589,822, 36,907 cells, 51.4% utilization
+
+Records: ``r01_weight_bits.rst``, ``r02_placed.rst``.
