@@ -9,4 +9,4 @@ iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb \
   tb/cells/sg13g2_slgcp_1.v tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv "${rtl[@]}" tests/xcheck/xcheck_tb.sv \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; echo "XCHECK FAIL: the bench did not build"; exit 1; }
 vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -qx "XCHECK PASS"
+grep -qx "XCHECK PASS" "$out/run.log" && ! grep -q "XCHECK FAIL" "$out/run.log"
