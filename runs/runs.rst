@@ -38,4 +38,5 @@ that the stage was not reached, so the figure does not exist yet.
      - --
      - 589,822, 36,907 cells, 51.4% utilization
 
-Records: ``r01_weight_bits.rst``, ``r02_placed.rst``.
+Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, and ``r03_check_faults.rst``
+for the project's own checks on bad inputs.
