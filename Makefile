@@ -20,8 +20,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
   LOG_DIR=$(CURDIR)/$(LOGS) OBJECTS_DIR=$(CURDIR)/$(FLOW_DIR)/objects
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan scan pdn place repair early check-floorplan ci-flow place-report clean-flow FORCE
-all: repair
+.PHONY: all synth floorplan scan pdn place repair stitch cts post-cts grt route final gds final-image signoff early check-floorplan \
+  ci-flow place-report clean-flow FORCE
+all: gds
 
 # CONTENT STAMPS
 # A stage runs again when the content of one of its inputs changes, never for a newer date alone. Each stamp holds
@@ -32,6 +33,12 @@ scan_inputs := $(RESULTS)/2_floorplan.odb flow/scan.tcl flow/common.tcl $(SDC)
 pdn_inputs := $(RESULTS)/3_scan.odb flow/pdn.tcl flow/common.tcl $(SDC)
 place_inputs := $(RESULTS)/4_pdn.odb flow/place.tcl flow/common.tcl $(SDC)
 repair_inputs := $(RESULTS)/5_1_global_place.odb flow/repair.tcl flow/common.tcl $(SDC)
+stitch_inputs := $(RESULTS)/5_3_place.odb flow/scan_stitch.tcl flow/common.tcl $(SDC)
+cts_inputs := $(RESULTS)/6_1_scan.odb flow/cts.tcl flow/common.tcl $(SDC)
+post-cts_inputs := $(RESULTS)/6_2_cts.odb flow/post_cts.tcl flow/common.tcl $(SDC)
+grt_inputs := $(RESULTS)/6_3_post_cts.odb flow/global_route.tcl flow/common.tcl $(SDC)
+route_inputs := $(RESULTS)/6_4_grt.odb flow/detail_route.tcl flow/common.tcl $(SDC)
+final_inputs := $(RESULTS)/6_5_route.odb flow/finish.tcl flow/common.tcl $(SDC)
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
@@ -43,6 +50,12 @@ $(STAMPS)/scan.sha256: | $(RESULTS)/2_floorplan.odb
 $(STAMPS)/pdn.sha256: | $(RESULTS)/3_scan.odb
 $(STAMPS)/place.sha256: | $(RESULTS)/4_pdn.odb
 $(STAMPS)/repair.sha256: | $(RESULTS)/5_1_global_place.odb
+$(STAMPS)/stitch.sha256: | $(RESULTS)/5_3_place.odb
+$(STAMPS)/cts.sha256: | $(RESULTS)/6_1_scan.odb
+$(STAMPS)/post-cts.sha256: | $(RESULTS)/6_2_cts.odb
+$(STAMPS)/grt.sha256: | $(RESULTS)/6_3_post_cts.odb
+$(STAMPS)/route.sha256: | $(RESULTS)/6_4_grt.odb
+$(STAMPS)/final.sha256: | $(RESULTS)/6_5_route.odb
 
 # STAGES
 synth: $(RESULTS)/1_synth.odb
@@ -70,6 +83,72 @@ $(RESULTS)/5_1_global_place.odb: $(STAMPS)/place.sha256
 repair: $(RESULTS)/5_3_place.odb
 $(RESULTS)/5_3_place.odb: $(STAMPS)/repair.sha256
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/5_3_place.log
+
+stitch: $(RESULTS)/6_1_scan.odb
+$(RESULTS)/6_1_scan.odb: $(STAMPS)/stitch.sha256
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/6_1_scan.log
+
+cts: $(RESULTS)/6_2_cts.odb
+$(RESULTS)/6_2_cts.odb: $(STAMPS)/cts.sha256
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_2_cts.log
+
+post-cts: $(RESULTS)/6_3_post_cts.odb
+$(RESULTS)/6_3_post_cts.odb: $(STAMPS)/post-cts.sha256
+	$(OPENROAD) flow/post_cts.tcl 2>&1 | tee $(LOGS)/6_3_post_cts.log
+
+grt: $(RESULTS)/6_4_grt.odb
+$(RESULTS)/6_4_grt.odb: $(STAMPS)/grt.sha256
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/6_4_grt.log
+
+route: $(RESULTS)/6_5_route.odb
+$(RESULTS)/6_5_route.odb: $(STAMPS)/route.sha256
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/6_5_route.log
+
+final: $(RESULTS)/final.odb
+$(RESULTS)/final.odb: $(STAMPS)/final.sha256
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_6_final.log
+
+# GDS
+# KLayout reads the LEF files relative to the DEF's folder, so the technology file is generated for the results
+# folder. The macro's GDS holds empty placeholder cells, which the merge must allow.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+gds: $(RESULTS)/final.gds
+$(RESULTS)/final.gds: $(RESULTS)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW_DIR)/objects/klayout.lyt --reference-dir $(RESULTS) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=tupelo_mip -rd in_def=$(RESULTS)/final.def -rd seal_file= \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/objects/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_7_gds.log
+
+final-image: $(RESULTS)/final.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
+
+# SIGN-OFF
+# The project's own checks run after the sign-off command, and each of them runs even when an earlier one fails.
+# A check whose script is not in the checkout is left out.
+PROJECT_CHECKS := $(if $(wildcard tests/scan/run.sh),scan-sim) $(if $(wildcard flow/check_clocks.tcl),check-clocks) \
+  $(if $(wildcard tests/targets/*),check-targets)
+signoff: $(RESULTS)/final.gds final-image
+	mkdir -p build/signoff; status=0; \
+	signoff run signoff/tupelo_mip.toml -j 8 --out build/signoff/tupelo_mip 2>&1 | tee build/signoff/tupelo_mip.log || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# PROJECT CHECKS
+.PHONY: scan-sim check-clocks check-targets
+scan-sim: $(RESULTS)/final.odb
+	SCAN_ODB=$< tests/scan/run.sh 2>&1 | tee $(REPORTS)/check_scan.txt
+
+check-clocks: $(RESULTS)/6_3_post_cts.odb
+	CHECK_ODB=$< $(OPENROAD) flow/check_clocks.tcl 2>&1 | tee $(REPORTS)/check_clocks.txt
+
+check-targets: $(RESULTS)/final.odb
+	CHECK_ODB=$< $(OPENROAD) tests/targets/check_targets.tcl 2>&1 | tee $(REPORTS)/check_targets.txt
 
 # CHECKS AND REPORTS
 early: $(RESULTS)/5_3_place.odb

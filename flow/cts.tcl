@@ -1,0 +1,268 @@
+source flow/common.tcl
+open_stage $::env(RESULTS_DIR)/6_1_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+proc location {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The output net takes the instance's name with _out, because Verilog gives both one namespace.
+proc new_buffer {name master net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# Puts one buffer at the head of a clock net, ahead of all its loads but those of the instances in keep.
+proc delay_stage {net name {keep {}}} {
+  set driver [lindex [$net getBTerms] 0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ni $keep} {
+      lappend loads $iterm
+    }
+  }
+  lassign [location $driver] x y
+  set output [new_buffer $name sg13g2_buf_2 $net $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Mean clock arrival at the registers or at a list of pins, in ns at one corner.
+proc register_latency {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means $corner] * 1e9}]
+}
+
+proc pin_latency {pins clock corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    set sum [expr {$sum + [dict get $arrival $clock $corner]}]
+  }
+  return [expr {$sum / [llength $pins] * 1e9}]
+}
+
+proc register_spread {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [dict get $corners $corner]
+  }
+  return [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e9}]
+}
+
+# MACRO CLOCK PINS
+# The macros leave the register tree, because the tree builder would balance them with the flops. They get an early
+# branch of their own once the tree stands.
+set macro_pins {}
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  regexp {^u_bank(\d)} [$inst getName] -> bank
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $clock_net} {
+      fail "[$inst getName]/$pin is not on core_clk"
+    }
+    $iterm disconnect
+    dict lappend banks $bank $iterm
+    lappend macro_pins [$inst getName]/$pin
+  }
+}
+puts "macro_clock_pins [llength $macro_pins]"
+
+# CLOCK TREES
+# The kit's Liberty allows a fanout of 8, which binds the clock tree too.
+# Buffers must not land on a macro, since legalizing them hundreds of microns away broke the clock slew limit.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load -obstruction_aware
+detailed_placement
+
+# CLOCK FANOUT
+# The tree builder still gives the root of a gated tree up to 16 loads. Such a driver is cloned, and each clone takes
+# eight of the loads, ordered along the longer side of their spread, so the tree keeps its depth.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver "NULL"
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      fail "clock net [$net getName] has [llength $loads] loads and no buffer to clone"
+    }
+    set keyed {}
+    set x_values {}
+    set y_values {}
+    foreach iterm $loads {
+      lassign [location [$iterm getInst]] x y
+      lappend keyed [list $x $y $iterm]
+      lappend x_values $x
+      lappend y_values $y
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] >
+                    [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+    set keyed [lsort -integer -index [expr {$wide ? 0 : 1}] $keyed]
+    set groups [expr {([llength $keyed] + 7) / 8}]
+    set size [expr {([llength $keyed] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 0]
+        incr y [lindex $member 1]
+      }
+      set name [$driver getName]_clone$group
+      set output [new_buffer $name [[$driver getMaster] getName] [[$driver findITerm A] getNet] \
+                    [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    incr split
+  }
+  puts "clock_nets_split $split"
+  if {!$split} break
+}
+detailed_placement
+estimate_parasitics -placement
+
+# EARLY MACRO BRANCH
+# The branch runs from the core_clk pin along the bottom band to the middle of the spine, up to the height between
+# the two macro pairs of a column, out to both columns and into each bank's channel. No repeater drives more than
+# about 600 um of wire. Bank buffers stand at the middle of their four clock pins.
+set core [$block getCoreArea]
+set left_edge 0
+set right_edge [$core xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] == [$core xMin]} {
+    set left_edge [expr {max($left_edge, [$box xMax])}]
+  } else {
+    set right_edge [expr {min($right_edge, [$box xMin])}]
+  }
+}
+set margin [expr {round(12 * $dbu)}]
+set spine_x [expr {($left_edge + $right_edge) / 2}]
+lassign [location [$block findBTerm core_clk]] pin_x pin_y
+set pin_x [expr {[$core xMin] + $margin}]
+
+set bank_points [dict create]
+set column_height 0
+dict for {bank iterms} $banks {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [location $iterm] pin_x_bank pin_y_bank
+    incr x $pin_x_bank
+    incr y $pin_y_bank
+  }
+  dict set bank_points $bank [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+  incr column_height [expr {$y / [llength $iterms]}]
+}
+set column_height [expr {$column_height / [dict size $banks]}]
+
+set net [new_buffer macro_clock_root sg13g2_buf_8 $clock_net $pin_x $pin_y]
+set net [new_buffer macro_clock_trunk_1 sg13g2_buf_8 $net [expr {($pin_x + $spine_x) / 2}] $pin_y]
+set net [new_buffer macro_clock_trunk_2 sg13g2_buf_8 $net $spine_x $pin_y]
+set spine_net [new_buffer macro_clock_spine sg13g2_buf_8 $net $spine_x $column_height]
+foreach side {left right} column_x [list [expr {$left_edge + $margin}] [expr {$right_edge - $margin}]] {
+  set column_net [new_buffer macro_clock_$side sg13g2_buf_8 $spine_net $column_x $column_height]
+  dict for {bank point} $bank_points {
+    if {($bank % 2 == 0) != ($side eq "left")} continue
+    set bank_net [new_buffer macro_clock_bank$bank sg13g2_buf_8 $column_net {*}$point]
+    foreach iterm [dict get $banks $bank] {
+      $iterm connect $bank_net
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK BALANCE
+# The tree builder balances each clock alone. The macro branch must lead the core_clk registers by 0.5 ns, and aclk
+# must reach its registers with core_clk, since paths between the two are timed as synchronous. Whichever arrives
+# early gets buffer stages at its root, one at a time, until it is within half a stage of its goal. The stages are
+# legalized at the end, since a few microns of displacement change nothing here.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set stage 0
+while {1} {
+  set core_latency [register_latency core_clk slow]
+  set lead [expr {$core_latency - [pin_latency $macro_pins core_clk slow]}]
+  puts [format "core_clk %.3f macro_lead %.3f" $core_latency $lead]
+  if {$stage > 30} {
+    fail "the macro branch does not settle"
+  }
+  if {$lead > 0.55} {
+    delay_stage [[[$block findInst macro_clock_root] findITerm X] getNet] macro_clock_delay_[incr stage]
+  } elseif {$lead < 0.4} {
+    delay_stage $clock_net core_clock_delay_[incr stage] {macro_clock_root}
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+set aclk_net [[$block findBTerm aclk] getNet]
+set stage 0
+while {1} {
+  set offset [expr {[register_latency core_clk slow] - [register_latency aclk slow]}]
+  puts [format "aclk_lead %.3f" $offset]
+  if {$offset < -0.05} {
+    fail "aclk arrives [format %.3f [expr {-$offset}]] ns after core_clk"
+  }
+  if {$offset < 0.05} break
+  if {$stage > 40} {
+    fail "aclk does not settle against core_clk"
+  }
+  set aclk_net [delay_stage $aclk_net aclk_delay_[incr stage]]
+  estimate_parasitics -placement
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CLOCK FIGURES
+foreach corner {slow fast} {
+  set core_latency [register_latency core_clk $corner]
+  puts [format "clock_core_clk_insertion_%s_ns %.3f" $corner $core_latency]
+  puts [format "clock_core_clk_spread_%s_ns %.3f" $corner [register_spread core_clk $corner]]
+  puts [format "clock_aclk_insertion_%s_ns %.3f" $corner [register_latency aclk $corner]]
+  puts [format "clock_aclk_spread_%s_ns %.3f" $corner [register_spread aclk $corner]]
+  puts [format "clock_macro_lead_%s_ns %.3f" $corner \
+          [expr {$core_latency - [pin_latency $macro_pins core_clk $corner]}]]
+}
+global_connect
+check_supplies
+save_stage 6_2_cts

@@ -1,0 +1,39 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage $::env(RESULTS_DIR)/6_5_route.odb
+set results $::env(RESULTS_DIR)
+
+# FILL
+# Plain fill only, because the kit's decap cells break M1.b beside some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+if {![design_is_routed]} {
+  fail "the design has unrouted nets"
+}
+
+# FINAL VIEWS
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/final.spef
+}
+foreach corner {slow fast} {
+  puts [format "setup_wns_%s_ns %.3f" $corner [worst_slack -corner $corner -max]]
+  puts [format "setup_tns_%s_ns %.3f" $corner [total_negative_slack -corner $corner -max]]
+  puts [format "hold_wns_%s_ns %.3f" $corner [worst_slack -corner $corner -min]]
+  puts [format "hold_tns_%s_ns %.3f" $corner [total_negative_slack -corner $corner -min]]
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > $::env(REPORTS_DIR)/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORTS_DIR)/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/final_electrical.rpt
+report_clock_skew
+report_design_area
