@@ -560,8 +560,9 @@ That gives::
 
 The core edges are rounded to the placement sites and rows, and the die adds
 margins of 10.08 um at the sides and 11.34 um at the top and bottom so that the
-core lies on the routing tracks. This outline is fixed at RTL freeze, which has
-not been declared yet. The spine is then 718 um wide and the bottom band 522
+core lies on the routing tracks. The RTL is frozen as of commit 6f2baab, and
+the outline of its synthesis (run r04) is the fixed outline: core
+2086.08 x 1666.98 um, die 2106.24 x 1689.66 um, die area 3,558,829 um2. The spine is then 718 um wide and the bottom band 522
 um high, a little less than the estimates below.
 
 We had planned 0.55 to 0.65 mm2 of cells. The flip-flops alone take 0.29 mm2

@@ -38,5 +38,16 @@ that the stage was not reached, so the figure does not exist yet.
      - --
      - 589,822, 36,907 cells, 51.4% utilization
 
-Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, and ``r03_check_faults.rst``
-for the project's own checks on bad inputs.
+   * - r04
+     - 6f2baab
+     - routed, GDS, whole sign-off (second run)
+     - +0.301 (extracted, func)
+     - 0
+     - -0.413 / -0.061 (func)
+     - 0
+     - 0 (router and KLayout deck)
+     - 684,236, 40,815 cells, 54.3% utilization
+
+Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
+for the project's own checks on bad inputs, and ``r04_first_full_pass.rst``.
+The routed layout is ``routed.png``.

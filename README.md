@@ -8,10 +8,18 @@ levels from tile to tile), and answers one trilinear sample per cycle at
 115 MHz while the next tile loads. It is a flat block on IHP SG13G2 with an
 AXI4-Lite register bank on a synchronous 57.5 MHz clock.
 
-![Placed layout: eight macros in two columns, filter spine in the middle](runs/placed.png)
+![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
-The design is **not signed off**. It is placed at full size; clock trees,
-routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. It is routed at full size and has a GDS.
+The whole sign-off run (r04) passes 26 checks, DRC and LVS among them, and
+misses hold, clock-pin slew, capacitance and the record; each miss stands in
+`signoff/pending` with its figure.
+
+The RTL is frozen as of commit 6f2baab. Later RTL changes need a reason from a
+report, a review or a failing test, recorded in `runs/`. The outline that 48%
+utilization gives from the measured synthesis area is a die of
+2106.24 x 1689.66 um (core 2086.08 x 1666.98 um, 1.25:1, long edge at the
+bottom), `die_area_um2` 3,558,829 (run r04).
 
 ## Targets and results
 
@@ -24,14 +32,21 @@ routing, GDS and the full sign-off run are the next work.
 | about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits | r01, 0d4d038 |
 | 48% starting utilization, 1.25:1, long edge at the bottom | 48.5% at floorplan, core 2089.44 x 1670.76 um | r02, 0d4d038 |
 | placed setup within 5% of 8.695 ns (trial) | WNS +0.392 ns, slow corner, ideal clocks | r02, 0d4d038 |
-| setup at the slow corner with OCV, both domains | not measured after routing | open |
-| hold at the slow and fast corners | -0.708 / -0.289 ns before repair | r02, open |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow; not routed yet | open |
-| static IR drop at most 3% per rail | not measured | open |
-| DRC and LVS clean | not run | open |
+| setup at the slow corner with OCV, both domains | +0.301 ns, extracted, func | r04, 6f2baab |
+| hold at the slow and fast corners | -0.413 / -0.061 ns (func), missed | r04, open |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r04 |
+| static IR drop at most 3% per rail | 0.165% (1.98 mV) at 89.0 mW | r04 |
+| DRC and LVS clean | 0 markers, LVS passes | r04 |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r04 database, `make scan-sim` |
+| clock-pin slew, capacitance | 232 ps (150), 12 pins over capacitance | r04, open |
 
 Coverage by the bench is 100% of lines and branches, and the mutant bars are
-met (26 of 30, 19 of 20 in control logic). The review findings and where each
+met (26 of 30, 19 of 20 in control logic). The project's own clock check
+(`flow/check_clocks.tcl`) misses its skew target of 0.3 ns (0.787 ns at the
+slow corner) and its core_clk to aclk offset target at the fast corner
+(-0.244 ns against 0.2); both are the project's targets and are listed as
+pending. `runs/signoff.csv` has no row yet, since no whole run was made with
+`--record`, and `make signoff` has not yet been run from a clean checkout. The review findings and where each
 is covered are in `doc/design_review.rst`.
 
 ## Documents
@@ -68,6 +83,8 @@ installs what it needs and calls it.
 |---|---|
 | `synth` | ORFS synthesis (`flow/config.mk`) |
 | `floorplan`, `scan`, `pdn`, `place`, `repair` | our own stages, each reading the previous database |
+| `stitch`, `cts`, `post-cts`, `grt`, `route`, `final`, `gds` | scan chains, clock trees, routing, final database and GDS |
+| `signoff` | the whole sign-off run, then `scan-sim`, `check-clocks`, `check-targets` |
 | `check-floorplan`, `early` | floorplan and scan targets, early sign-off |
 | `bench`, `xcheck`, `vectors` | bench runs, four-state check, vector generation |
 | `ci` | the test command |
