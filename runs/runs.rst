@@ -48,6 +48,17 @@ that the stage was not reached, so the figure does not exist yet.
      - 0 (router and KLayout deck)
      - 684,236, 40,815 cells, 54.3% utilization
 
+   * - r05
+     - a94439d + ECO script
+     - clean rebuild to route (identical), post-route ECO stage
+     - +0.314 (flow extraction)
+     - 0
+     - -0.210 / +0.025 (flow SDC, one endpoint)
+     - 0
+     - 0 (router)
+     - 1 pin over capacitance; ECO stage fails on an unrouted net
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
-for the project's own checks on bad inputs, and ``r04_first_full_pass.rst``.
+for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
+the post-route ECO stage.
 The routed layout is ``routed.png``.

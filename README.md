@@ -46,7 +46,12 @@ met (26 of 30, 19 of 20 in control logic). The project's own clock check
 slow corner) and its core_clk to aclk offset target at the fast corner
 (-0.244 ns against 0.2); both are the project's targets and are listed as
 pending. `runs/signoff.csv` has no row yet, since no whole run was made with
-`--record`, and `make signoff` has not yet been run from a clean checkout. The review findings and where each
+`--record`. A rebuild from a clean clone to detailed routing gave a routed
+database identical to r04's (run r05). The post-route ECO stage
+(`flow/eco.tcl`, run on its own, not yet in the Makefile's flow) took the
+flow's hold figure from -0.390 to -0.210 ns at the slow corner on one
+endpoint and fixed the fast corner (+0.025 ns), with 0 router markers, but it
+ends on a net left unrouted, so sign-off was not run on its database. The review findings and where each
 is covered are in `doc/design_review.rst`.
 
 ## Documents
