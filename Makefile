@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
   LOG_DIR=$(CURDIR)/$(LOGS) OBJECTS_DIR=$(CURDIR)/$(FLOW_DIR)/objects
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan scan pdn place repair stitch cts post-cts grt route final gds final-image signoff early check-floorplan \
+.PHONY: all synth floorplan scan pdn place repair stitch cts post-cts grt route eco final gds views final-image signoff early check-floorplan \
   ci-flow place-report clean-flow FORCE
 all: gds
 
@@ -38,7 +38,8 @@ cts_inputs := $(RESULTS)/6_1_scan.odb flow/cts.tcl flow/common.tcl $(SDC)
 post-cts_inputs := $(RESULTS)/6_2_cts.odb flow/post_cts.tcl flow/common.tcl $(SDC)
 grt_inputs := $(RESULTS)/6_3_post_cts.odb flow/global_route.tcl flow/common.tcl $(SDC)
 route_inputs := $(RESULTS)/6_4_grt.odb flow/detail_route.tcl flow/common.tcl $(SDC)
-final_inputs := $(RESULTS)/6_5_route.odb flow/finish.tcl flow/common.tcl $(SDC)
+eco_inputs := $(RESULTS)/6_5_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $(SDC)
+final_inputs := $(RESULTS)/6_6_eco.odb flow/finish.tcl flow/common.tcl $(SDC)
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
@@ -55,7 +56,8 @@ $(STAMPS)/cts.sha256: | $(RESULTS)/6_1_scan.odb
 $(STAMPS)/post-cts.sha256: | $(RESULTS)/6_2_cts.odb
 $(STAMPS)/grt.sha256: | $(RESULTS)/6_3_post_cts.odb
 $(STAMPS)/route.sha256: | $(RESULTS)/6_4_grt.odb
-$(STAMPS)/final.sha256: | $(RESULTS)/6_5_route.odb
+$(STAMPS)/eco.sha256: | $(RESULTS)/6_5_route.odb
+$(STAMPS)/final.sha256: | $(RESULTS)/6_6_eco.odb
 
 # STAGES
 synth: $(RESULTS)/1_synth.odb
@@ -104,9 +106,14 @@ route: $(RESULTS)/6_5_route.odb
 $(RESULTS)/6_5_route.odb: $(STAMPS)/route.sha256
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/6_5_route.log
 
+# The post-route ECO: far clock leaves, capacitance and hold, repaired against extracted parasitics.
+eco: $(RESULTS)/6_6_eco.odb
+$(RESULTS)/6_6_eco.odb: $(STAMPS)/eco.sha256
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_6_eco.log
+
 final: $(RESULTS)/final.odb
 $(RESULTS)/final.odb: $(STAMPS)/final.sha256
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_6_final.log
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_7_final.log
 
 # GDS
 # KLayout reads the LEF files relative to the DEF's folder, so the technology file is generated for the results
@@ -123,19 +130,32 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 	  klayout -zz -rd design_name=tupelo_mip -rd in_def=$(RESULTS)/final.def -rd seal_file= \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds" \
 	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/objects/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_7_gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_8_gds.log
+
+# HAND-OFF VIEWS
+# Abstract, pin order, timing models at the slow and fast corners, netlist, parasitics and the constraints.
+VIEWS := build/views
+views: $(RESULTS)/final.gds
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+	cp $(RESULTS)/final.gds $(VIEWS)/tupelo_mip.gds
+	cp $(RESULTS)/final.v $(VIEWS)/tupelo_mip.v
+	cp $(RESULTS)/final.spef $(VIEWS)/tupelo_mip.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc $(VIEWS)/
 
 final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
 
 # SIGN-OFF
 # The project's own checks run after the sign-off command, and each of them runs even when an earlier one fails.
-# A check whose script is not in the checkout is left out.
-PROJECT_CHECKS := $(if $(wildcard tests/scan/run.sh),scan-sim) $(if $(wildcard flow/check_clocks.tcl),check-clocks) \
-  $(if $(wildcard tests/targets/*),check-targets)
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, against which later runs are compared.
+PROJECT_CHECKS := scan-sim check-clocks check-targets
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/final.gds final-image
 	mkdir -p build/signoff; status=0; \
-	signoff run signoff/tupelo_mip.toml -j 8 --out build/signoff/tupelo_mip 2>&1 | tee build/signoff/tupelo_mip.log || status=1; \
+	signoff run signoff/tupelo_mip.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/tupelo_mip 2>&1 | tee build/signoff/tupelo_mip.log \
+	  || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -144,8 +164,8 @@ signoff: $(RESULTS)/final.gds final-image
 scan-sim: $(RESULTS)/final.odb
 	SCAN_ODB=$< tests/scan/run.sh 2>&1 | tee $(REPORTS)/check_scan.txt
 
-check-clocks: $(RESULTS)/6_3_post_cts.odb
-	CHECK_ODB=$< $(OPENROAD) flow/check_clocks.tcl 2>&1 | tee $(REPORTS)/check_clocks.txt
+check-clocks: $(RESULTS)/final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(RESULTS)/final.spef $(OPENROAD) flow/check_clocks.tcl 2>&1 | tee $(REPORTS)/check_clocks.txt
 
 check-targets: $(RESULTS)/final.odb
 	CHECK_ODB=$< $(OPENROAD) tests/targets/check_targets.tcl 2>&1 | tee $(REPORTS)/check_targets.txt

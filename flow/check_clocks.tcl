@@ -25,7 +25,7 @@ set lead_max [limit MACRO_LEAD_MAX_NS 0.7 max]
 
 # DATABASE AND CONSTRAINTS
 if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
-  fail "no database: set CHECK_ODB to the database after the clock tree"
+  fail "no database: set CHECK_ODB to a database with its clock trees built"
 }
 figure clock_database $::env(CHECK_ODB)
 set_thread_count 4
@@ -41,7 +41,15 @@ read_liberty -corner fast $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  figure clock_parasitics $::env(CHECK_SPEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
+} else {
+  figure clock_parasitics placement_estimate
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # TREE

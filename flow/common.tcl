@@ -135,3 +135,52 @@ proc check_supplies {args} {
   }
   puts "supply pins connected"
 }
+
+# ROUTING HELPERS
+# Detailed routing markers in a router report, one for each "violation type:" line.
+proc violations {report} {
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# Detailed routing, then antenna repair rounds that each reroute the changed nets, until the check is clean or
+# after three rounds. Returns the number of rounds and of nets still over the antenna rule.
+proc route_with_antennas {route_args antenna_report} {
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    incr round
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_args
+  }
+  return [list $round [check_antennas -report_file $antenna_report]]
+}
+
+# Signal nets with two or more pins and no wire, by name. Fails when design_is_routed disagrees and names none.
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc check_routed {} {
+  if {[design_is_routed]} return
+  set names [unrouted_nets]
+  foreach name $names {
+    puts "unrouted net $name"
+  }
+  fail "the design has [llength $names] unrouted nets"
+}

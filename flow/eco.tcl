@@ -1,9 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 open_stage $::env(RESULTS_DIR)/6_5_route.odb
-set block [ord::get_db_block]
-set reports $::env(REPORTS_DIR)
-set dbu [$block getDbUnitsPerMicron]
 
 # EXTRACTION
 # The kit's OpenRCX rules and via resistances, as the sign-off extraction uses them, in a separate session.
@@ -62,161 +59,258 @@ proc snapshot {} {
   return $state
 }
 
-extract $::env(RESULTS_DIR)/6_5_route.odb 6_6_eco_before
-report_figures eco_before
 
 # CLOCK LEAVES
 # A few leaf buffers of the register tree stand hundreds of microns from their registers, and the long leaf wire
 # breaks the clock-pin slew limit of 150 ps at the typical corner. The far registers get a buffer of their own at
 # their centre, one for each group within 100 um. The limit is judged at the slow corner, where the slew is larger.
-set before [snapshot]
-set leaf_buffers 0
-dict for {net_name iterms} [slow_clock_pins 0.12] {
-  set net [$block findNet $net_name]
-  set groups {}
-  set left $iterms
-  while {[llength $left]} {
-    lassign [location [lindex $left 0]] x0 y0
-    set group {}
-    set rest {}
-    foreach iterm $left {
-      lassign [location $iterm] x y
-      if {abs($x - $x0) + abs($y - $y0) <= 100 * $dbu} {
-        lappend group $iterm
-      } else {
-        lappend rest $iterm
+# The new buffer takes its input from the net ahead of the leaf buffer, so the far registers gain no stage of delay,
+# since several of them sit on port paths, whose registers must stay within 0.5 ns of the clock's mean arrival.
+proc add_clock_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_buffers 0
+  dict for {net_name iterms} [slow_clock_pins 0.12] {
+    set net [$block findNet $net_name]
+    set source $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set source [[[$iterm getInst] findITerm A] getNet]
       }
     }
-    lappend groups $group
-    set left $rest
-  }
-  foreach group $groups {
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [location $iterm] xi yi
-      incr x $xi
-      incr y $yi
+    set groups {}
+    set left $iterms
+    while {[llength $left]} {
+      lassign [location [lindex $left 0]] x0 y0
+      set group {}
+      set rest {}
+      foreach iterm $left {
+        lassign [location $iterm] x y
+        if {abs($x - $x0) + abs($y - $y0) <= 100 * $dbu} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      lappend groups $group
+      set left $rest
     }
-    set name clock_leaf_[incr leaf_buffers]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-    $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $output
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [location $iterm] xi yi
+        incr x $xi
+        incr y $yi
+      }
+      set name clock_leaf_[incr leaf_buffers]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+      $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      set loads [llength [lsearch -all -exact [lmap iterm [$source getITerms] {$iterm isInputSignal}] 1]]
+      [$inst findITerm A] connect [expr {$loads < 8 ? $source : $net}]
+      [$inst findITerm X] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
     }
   }
+  puts "clock_leaf_buffers $leaf_buffers"
 }
-puts "clock_leaf_buffers $leaf_buffers"
 
-# DATA REPAIR
-# Capacitance and slew keep a margin of 15% against the extracted loads. Hold keeps 0.1 ns, since the new cells'
-# own wires are unknown until they are routed.
-repair_design -cap_margin 15 -slew_margin 15
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
-report_figures eco_repaired
+# CAPACITANCE
+# The sign-off extraction at the slow corner gives about 11% more than ours, so every driver above 85% of its
+# Liberty limit is repaired. repair_design leaves the macro read-data nets alone, and several run about 260 um
+# from the macro pin to the register. An overloaded buffer is sized up until its limit clears the load, and any other
+# driver gets a buffer beside it, large enough for the load, that takes all its loads.
+proc capacitance_limits {files} {
+  set limits [dict create]
+  foreach path $files {
+    set file [open $path]
+    set default 0
+    while {[gets $file line] >= 0} {
+      if {[regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        dict set limits $cell "" $default
+      } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        dict set limits $cell $pin $default
+      } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell $pin $value
+      }
+    }
+    close $file
+  }
+  return $limits
+}
+
+proc repair_heavy_nets {limits prefix} {
+  set block [ord::get_db_block]
+  set scene [sta::find_scene slow]
+  set buffered 0
+  set sized 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set terminal [[$iterm getMTerm] getName]
+    if {[regexp {^(.*)\[\d+\]$} $terminal -> bus] && [dict exists $limits $master $bus]} {
+      set limit [expr {[dict get $limits $master $bus] * 1e-12}]
+    } elseif {[dict exists $limits $master $terminal]} {
+      set limit [expr {[dict get $limits $master $terminal] * 1e-12}]
+    } else {
+      fail "no capacitance limit for $master/$terminal"
+    }
+    if {$limit <= 0 || [$net capacitance $scene max] <= 0.85 * $limit} continue
+    set load [$net capacitance $scene max]
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 16} {
+      while {$size < 16} {
+        set size [expr {$size * 2}]
+        if {[dict get $limits sg13g2_buf_$size X] * 1e-12 * 0.85 > $load} break
+      }
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+      incr sized
+    } else {
+      set size 4
+      while {$size < 16 && [dict get $limits sg13g2_buf_$size X] * 1e-12 * 0.85 <= $load} {
+        set size [expr {$size * 2}]
+      }
+      set name ${prefix}_capacitance_buffer_[incr buffered]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_$size] $name]
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set db_net [$iterm getNet]
+      set output [odb::dbNet_create $block ${name}_out]
+      foreach sink [$db_net getITerms] {
+        if {$sink eq $iterm} continue
+        $sink disconnect
+        $sink connect $output
+      }
+      [$buffer findITerm A] connect $db_net
+      [$buffer findITerm X] connect $output
+    }
+  }
+  puts "${prefix}_capacitance_buffers $buffered"
+  puts "${prefix}_capacitance_upsized $sized"
+}
 
 # PLACEMENT
 # Only new and resized cells move. The others are locked while the placer legalizes.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before inst $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# ROUTING
-# Every net that changed its pins, or has a pin on a cell that moved or changed, loses its wires and is routed again.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before inst $name] || [dict get $before inst $name] ne $now} {
-    dict set moved $name 1
+proc legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before inst $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
 }
-set rerouted 0
-global_route -start_incremental
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins {}
-  set touched 0
-  foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    lappend pins $inst_name/[[$iterm getMTerm] getName]
-    if {[dict exists $moved $inst_name]} {
+
+# Every net that changed its pins, or has a pin on a cell that moved or changed, loses its wires, so that the
+# incremental global route and the detailed router route it again.
+proc clear_touched_wires {before prefix} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before inst $name] || [dict get $before inst $name] ne $now} {
+      dict set moved $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    set touched 0
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      lappend pins $inst_name/[[$iterm getMTerm] getName]
+      if {[dict exists $moved $inst_name]} {
+        set touched 1
+      }
+    }
+    set name [$net getName]
+    if {!$touched && (![dict exists $before net $name] || [dict get $before net $name] ne [lsort $pins])} {
       set touched 1
     }
-  }
-  set name [$net getName]
-  if {!$touched && (![dict exists $before net $name] || [dict get $before net $name] ne [lsort $pins])} {
-    set touched 1
-  }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted $touched
-}
-puts "eco_moved_cells [dict size $moved]"
-puts "eco_rerouted_nets $rerouted"
-global_route -end_incremental -congestion_report_file $reports/6_6_eco_congestion.rpt
-
-proc violations {report} {
-  set count 0
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    incr rerouted $touched
   }
-  close $file
-  return $count
+  puts "${prefix}_moved_cells [dict size $moved]"
+  puts "${prefix}_rerouted_nets $rerouted"
 }
 
-set route_args [list -output_drc $reports/6_6_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# ROUNDS
+# Each round starts the incremental global route before its first edit, so that the router follows every new cell
+# and net; repairs against the extracted parasitics; legalizes; routes the touched nets; and extracts again. The
+# first round also buffers the far clock leaves. Hold keeps 0.1 ns of margin, since a new cell's own wires are unknown
+# until it is routed. repair_design is not used here: it counts the antenna diodes as fanout and splits such nets
+# with the weakest buffer, whose wire it cannot see yet. The second round repairs
+# what the first round's new wires brought, now that they are extracted.
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+extract $results/6_5_route.odb 6_6_eco_0
+report_figures eco_0
+set limits [capacitance_limits [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]]
 set round 0
-while {[check_antennas] && $round < 3} {
+set markers 0
+set antenna_nets 0
+while {$round < 2} {
   incr round
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_args
+  set prefix eco_$round
+  set before [snapshot]
+  global_route -start_incremental
+  if {$round == 1} {
+    add_clock_leaves
+  }
+  repair_heavy_nets $limits $prefix
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
+  report_figures ${prefix}_repaired
+  legalize_new_cells $before
+  clear_touched_wires $before $prefix
+  global_route -end_incremental -congestion_report_file $reports/6_6_${prefix}_congestion.rpt
+  set route_args [list -output_drc $reports/6_6_${prefix}_drc.rpt -verbose 1]
+  lassign [route_with_antennas $route_args $reports/6_6_${prefix}_antennas.log] antenna_rounds antenna_nets
+  set markers [violations $reports/6_6_${prefix}_drc.rpt]
+  puts "${prefix}_antenna_repair_rounds $antenna_rounds"
+  puts "${prefix}_antenna_violations $antenna_nets"
+  puts "${prefix}_route_drc_markers $markers"
+  global_connect
+  save_stage 6_6_eco
+  extract $results/6_6_eco.odb 6_6_eco_$round
+  report_figures $prefix
 }
-set antenna_nets [check_antennas -report_file $reports/6_6_eco_antennas.log]
-set markers [violations $reports/6_6_eco_drc.rpt]
-puts "eco_antenna_repair_rounds $round"
-puts "eco_antenna_violations $antenna_nets"
-puts "eco_route_drc_markers $markers"
-global_connect
+puts "eco_rounds $round"
+
+# RESULT
+report_checks -path_delay min -corner slow -group_path_count 5 -digits 3 > $reports/6_6_eco_hold_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/6_6_eco_hold_fast.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > $reports/6_6_eco_setup_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_6_eco_electrical.rpt
 check_placement -verbose
 check_supplies
 
-# RESULT
-save_stage 6_6_eco
-extract $::env(RESULTS_DIR)/6_6_eco.odb 6_6_eco_after
-report_figures eco_after
-report_checks -path_delay min -corner slow -group_path_count 5 -digits 3 > $reports/6_6_eco_hold_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/6_6_eco_hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_6_eco_electrical.rpt
-
 # CHECKS
-if {![design_is_routed]} {
-  fail "the design has unrouted nets"
-}
+check_routed
 if {$markers} {
-  fail "$markers DRC markers after the ECO route, in $reports/6_6_eco_drc.rpt"
+  fail "$markers DRC markers after the ECO route, in $reports/6_6_${prefix}_drc.rpt"
 }
 if {$antenna_nets} {
   fail "$antenna_nets nets break the antenna rule"

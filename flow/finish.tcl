@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage $::env(RESULTS_DIR)/6_5_route.odb
+open_stage $::env(RESULTS_DIR)/6_6_eco.odb
 set results $::env(RESULTS_DIR)
 
 # FILL
@@ -9,9 +9,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_supplies
-if {![design_is_routed]} {
-  fail "the design has unrouted nets"
-}
+check_routed
 
 # FINAL VIEWS
 # The database and DEF are written ahead of extraction, which drops the router's patches.
