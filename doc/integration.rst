@@ -5,9 +5,9 @@ Tupelo-MIP is a flat hard block on IHP SG13G2, and the chip carries two of
 them, one per HD channel. Its bottom edge abuts the DVE transform block, which
 drives the tile-load and request streams and takes the results. The left edge
 carries the AXI4-Lite slave, the clocks, the resets and scan. The core is a
-1.25:1 rectangle of about 2,170 x 1,735 um (estimate) inside a 10.08 um margin,
-fixed at RTL freeze from the measured synthesis area. Figures marked as
-estimates are replaced as the layout runs are made.
+1.25:1 rectangle of 2,086.08 x 1,666.98 um inside a die of 2,106.24 x
+1,689.66 um, fixed at RTL freeze from the measured synthesis area. Figures are
+from the whole sign-off run r06 unless a line says otherwise.
 
 Clocks
 ------
@@ -26,9 +26,18 @@ rising edges of ``aclk`` coincide with rising edges of ``core_clk`` at the
 pins. The chip must balance the two clocks to the block's pins and state the
 skew that remains, which we then add to the paths between the domains.
 
-The insertion delays of the two clocks inside the block are given after clock
-tree synthesis, which has not been run yet. The sixteen macro clock pins are on
-a branch of ``core_clk`` that arrives about 0.5 ns ahead of the register tree.
+The insertion delays of the two clocks inside the block, measured from the
+extracted final database (run r06), are below. The timing models carry them.
+
+==========  ==========================  ==========================
+clock       slow corner, mean (spread)  fast corner, mean (spread)
+==========  ==========================  ==========================
+core_clk    2.74 ns (1.01 ns)           1.26 ns (0.47 ns)
+aclk        3.01 ns (0.01 ns)           1.29 ns (0.01 ns)
+==========  ==========================  ==========================
+
+The sixteen macro clock pins are on a branch of ``core_clk`` that is planned
+to arrive about 0.5 ns ahead of the register tree (0.21 to 0.28 ns in r06).
 This is internal to the block and does not change the clock at the pin.
 
 In ``shift`` both clocks run at 25 MHz.
@@ -119,7 +128,8 @@ chip grid, from the pads to the crossings   1%      12 mV
 The block's sign-off check holds it to the specification's 3% from the
 crossings, with the sources above. A block figure between 2% and 3% passes that
 check but leaves less than 1% to the chip, and it will be reported here. The
-block draws about 110 mW at 1.2 V (estimate), about 92 mA per rail.
+block draws 89.2 mW at 1.2 V on the sustained workload at the typical
+corner, about 74 mA per rail, and its own drop is 0.13% (run r06).
 
 Scan
 ----
@@ -128,8 +138,8 @@ The block has full scan in eight chains, with ``scan_in[7:0]`` and
 ``scan_out[7:0]`` on the left edge. In shift, ``scan_en`` and ``test_mode`` are
 high and both clocks run at 25 MHz. In functional operation both controls are
 low. The scan ports are budgeted at 4.0 ns in and out against ``core_clk``. A
-chain changes clock domain only through a lockup latch. Each chain holds about
-750 flip-flops (estimate, 6,000 over eight). The macros are disabled while
+chain changes clock domain only through a lockup latch. Each chain holds 572 to
+574 flip-flops (4,583 over eight). The macros are disabled while
 ``scan_en`` is high, and shifting does not touch their contents.
 
 The chains are stitched by location after global placement. Until then
@@ -148,27 +158,37 @@ the architecture.
 Hand-off views
 --------------
 
-The views are to be built by the Makefile from a checkout, and none of them is
-committed. No layout view exists yet.
+``make views`` builds the views from a checkout into ``build/views``, and none
+of them is committed.
 
-===================  ================================================  ====================
-view                 content                                           status
-===================  ================================================  ====================
-GDS                  routed layout                                     not produced yet
-LEF                  outline, pins, TopMetal1 supply pins,             not produced yet
+===================  ================================================  ==============================
+view                 content                                           file
+===================  ================================================  ==============================
+GDS                  routed layout with fill                           ``tupelo_mip.gds``
+LEF                  outline, pins, TopMetal1 supply pins,             ``tupelo_mip.lef``
                      obstructions
-Liberty              block timing at the slow and fast corners         not produced yet
-netlist              final Verilog with scan stitched                  not produced yet
-SPEF                 extracted parasitics of the final netlist         not produced yet
-SDC                  constraints of the ``func`` and ``shift`` modes   draft
-pin-order file       order of the bottom and left pins                 not produced yet
-specification        Tupelo-MIP specification, Tupelo-MIP interface,   first version
+Liberty              block timing at the slow and fast corners         ``tupelo_mip_slow.lib``,
+                                                                       ``tupelo_mip_fast.lib``
+netlist              final Verilog with scan stitched                  ``tupelo_mip.v``
+SPEF                 extracted parasitics of the final netlist         ``tupelo_mip.spef``
+SDC                  constraints of the ``func`` and ``shift`` modes   ``func.sdc``, ``shift.sdc``,
+                                                                       ``ports.sdc``
+pin-order file       edge, order, layer and place of each pin          ``tupelo_mip_pins.csv``
+specification        Tupelo-MIP specification, Tupelo-MIP interface,   ``doc/``
                      these notes
-model                bit-exact reference model                         draft
-===================  ================================================  ====================
+model                bit-exact reference model                         ``model/``
+===================  ================================================  ==============================
 
-The Liberty views will carry the clock insertion delays and the port timing of
-the block. The macro timing inside them comes from the kit's Liberty for the
-macro. At the fast corner the kit's standard cells are characterized at
-1.32 V and -40 C and the macro at 1.32 V and -55 C, the nearest view it
-provides.
+Each timing model is written in an OpenROAD session with only its own corner
+loaded, since with both loaded the fast model would take the slow
+clock-to-output delays. The models are written with the block's own SDC, whose
+``sg13g2_buf_4`` driving cell on the inputs is counted into every input arc,
+including the clocks'. The macro timing inside them comes from the kit's
+Liberty for the macro. At the fast corner the kit's standard cells are
+characterized at 1.32 V and -40 C and the macro at 1.32 V and -55 C, the
+nearest view it provides.
+
+The SDC files reference their port delays to the mean clock arrival at the
+registers, through the helper procedures that the installed ``signoff``
+command provides (``ports.sdc`` sources them), so they need that command at
+the chip level or the arrival written in as a number.

@@ -58,7 +58,18 @@ that the stage was not reached, so the figure does not exist yet.
      - 0 (router)
      - 1 pin over capacitance; ECO stage fails on an unrouted net
 
+   * - r06
+     - 281d3c2
+     - ECO stage in the flow, GDS, whole sign-off run with ``--record``
+     - +0.306 (extracted, worst mode)
+     - 0
+     - +0.015 (worst mode and corner)
+     - 0
+     - 0 (router and KLayout deck)
+     - 688,773; every check passes but the record, which had no row yet
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
-the post-route ECO stage.
+the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
+sign-off run without a miss.
 The routed layout is ``routed.png``.

@@ -10,9 +10,11 @@ AXI4-Lite register bank on a synchronous 57.5 MHz clock.
 
 ![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
-The design is **not signed off**. It is routed at full size and has a GDS.
-The whole sign-off run (r04) passes 26 checks, DRC and LVS among them, and
-misses hold, clock-pin slew, capacitance and the record; each miss stands in
+The whole sign-off run on the routed design (run r06, commit 281d3c2) passes
+every check of the `signoff` command but the record, which had no row to
+compare with then; that run wrote `runs/signoff.csv`, so the next whole run is
+judged against it. The project's own clock check still misses three of its own
+targets (skew, the core_clk to aclk offset and the macro lead); each stands in
 `signoff/pending` with its figure.
 
 The RTL is frozen as of commit 6f2baab. Later RTL changes need a reason from a
@@ -32,27 +34,24 @@ bottom), `die_area_um2` 3,558,829 (run r04).
 | about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits | r01, 0d4d038 |
 | 48% starting utilization, 1.25:1, long edge at the bottom | 48.5% at floorplan, core 2089.44 x 1670.76 um | r02, 0d4d038 |
 | placed setup within 5% of 8.695 ns (trial) | WNS +0.392 ns, slow corner, ideal clocks | r02, 0d4d038 |
-| setup at the slow corner with OCV, both domains | +0.301 ns, extracted, func | r04, 6f2baab |
-| hold at the slow and fast corners | -0.413 / -0.061 ns (func), missed | r04, open |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r04 |
-| static IR drop at most 3% per rail | 0.165% (1.98 mV) at 89.0 mW | r04 |
-| DRC and LVS clean | 0 markers, LVS passes | r04 |
-| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r04 database, `make scan-sim` |
-| clock-pin slew, capacitance | 232 ps (150), 12 pins over capacitance | r04, open |
+| setup at the slow corner with OCV, both domains | +0.306 ns, extracted, worst mode | r06, 281d3c2 |
+| hold at the slow and fast corners | +0.015 ns, worst mode and corner | r06, 281d3c2 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r06 |
+| static IR drop at most 3% per rail | 0.131% (VDD), 0.126% (VSS) at 89.2 mW | r06 |
+| DRC and LVS clean | 0 markers, LVS passes | r06 |
+| clock-pin slew, capacitance, fanout | 95 ps (150), no pin over | r06 |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r06 database, `make scan-sim` |
 
 Coverage by the bench is 100% of lines and branches, and the mutant bars are
-met (26 of 30, 19 of 20 in control logic). The project's own clock check
-(`flow/check_clocks.tcl`) misses its skew target of 0.3 ns (0.787 ns at the
-slow corner) and its core_clk to aclk offset target at the fast corner
-(-0.244 ns against 0.2); both are the project's targets and are listed as
-pending. `runs/signoff.csv` has no row yet, since no whole run was made with
-`--record`. A rebuild from a clean clone to detailed routing gave a routed
-database identical to r04's (run r05). The post-route ECO stage
-(`flow/eco.tcl`, run on its own, not yet in the Makefile's flow) took the
-flow's hold figure from -0.390 to -0.210 ns at the slow corner on one
-endpoint and fixed the fast corner (+0.025 ns), with 0 router markers, but it
-ends on a net left unrouted, so sign-off was not run on its database. The review findings and where each
-is covered are in `doc/design_review.rst`.
+met. The project's clock check (`make check-clocks`, on the extracted final
+database of r06) misses its skew target of 0.3 ns (1.005 ns at the slow
+corner), its core_clk to aclk offset target of 0.2 ns (0.264 ns at the slow
+corner) and the plan's macro lead of 0.3 to 0.7 ns (0.21 to 0.28 ns). The
+cause is in `runs/r06_eco_signoff.rst`: the tree was balanced against a clock
+wire model about five times too resistive. The post-route ECO stage
+(`flow/eco.tcl`) repairs hold and capacitance against extracted parasitics
+and buffers far clock leaves. The review findings and where each is covered
+are in `doc/design_review.rst`.
 
 ## Documents
 
@@ -88,8 +87,10 @@ installs what it needs and calls it.
 |---|---|
 | `synth` | ORFS synthesis (`flow/config.mk`) |
 | `floorplan`, `scan`, `pdn`, `place`, `repair` | our own stages, each reading the previous database |
-| `stitch`, `cts`, `post-cts`, `grt`, `route`, `final`, `gds` | scan chains, clock trees, routing, final database and GDS |
-| `signoff` | the whole sign-off run, then `scan-sim`, `check-clocks`, `check-targets` |
+| `stitch`, `cts`, `post-cts`, `grt`, `route` | scan chains, clock trees, routing |
+| `eco`, `final`, `gds` | post-route ECO, final database with fill, GDS |
+| `views` | hand-off views in `build/views` (LEF, Liberty, netlist, SPEF, SDC, pin order, GDS) |
+| `signoff` | the whole sign-off run, then `scan-sim`, `check-clocks`, `check-targets`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `check-floorplan`, `early` | floorplan and scan targets, early sign-off |
 | `bench`, `xcheck`, `vectors` | bench runs, four-state check, vector generation |
 | `ci` | the test command |
