@@ -25,6 +25,11 @@ proc open_stage {odb} {
   read_sdc $::env(SDC_FILE)
   source $platform_dir/setRC.tcl
 
+  # The platform's clock wire resistance is about five times what the kit's extraction gives for the routed clock
+  # nets, whose capacitance it matches. With it, the trees came out balanced against a latency 0.3 ns above the
+  # extracted one, and the aclk offset and the macro lead were off by as much.
+  set_wire_rc -clock -resistance 0.5e-3 -capacitance 1.44812e-4
+
   # The platform's dont-use cells
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }

@@ -233,11 +233,17 @@ while {1} {
   estimate_parasitics -placement
 }
 
+# The aclk stages are mostly cell delay and the core_clk tree partly wire delay, so the two scale differently between
+# the corners. The offset is taken as the mean of the slow and fast leads, which splits the mismatch between them.
 set aclk_net [[$block findBTerm aclk] getNet]
 set stage 0
 while {1} {
-  set offset [expr {[register_latency core_clk slow] - [register_latency aclk slow]}]
-  puts [format "aclk_lead %.3f" $offset]
+  set leads {}
+  foreach corner {slow fast} {
+    lappend leads [expr {[register_latency core_clk $corner] - [register_latency aclk $corner]}]
+  }
+  set offset [expr {([lindex $leads 0] + [lindex $leads 1]) / 2}]
+  puts [format "aclk_lead slow %.3f fast %.3f" {*}$leads]
   if {$offset < -0.05} {
     fail "aclk arrives [format %.3f [expr {-$offset}]] ns after core_clk"
   }
