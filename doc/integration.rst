@@ -7,7 +7,7 @@ drives the tile-load and request streams and takes the results. The left edge
 carries the AXI4-Lite slave, the clocks, the resets and scan. The core is a
 1.25:1 rectangle of 2,086.08 x 1,666.98 um inside a die of 2,106.24 x
 1,689.66 um, fixed at RTL freeze from the measured synthesis area. Figures are
-from the whole sign-off run r06 unless a line says otherwise.
+from the whole sign-off run r07 unless a line says otherwise.
 
 Clocks
 ------
@@ -27,17 +27,17 @@ pins. The chip must balance the two clocks to the block's pins and state the
 skew that remains, which we then add to the paths between the domains.
 
 The insertion delays of the two clocks inside the block, measured from the
-extracted final database (run r06), are below. The timing models carry them.
+extracted final database (run r07), are below. The timing models carry them.
 
 ==========  ==========================  ==========================
 clock       slow corner, mean (spread)  fast corner, mean (spread)
 ==========  ==========================  ==========================
-core_clk    2.74 ns (1.01 ns)           1.26 ns (0.47 ns)
-aclk        3.01 ns (0.01 ns)           1.29 ns (0.01 ns)
+core_clk    2.52 ns (0.57 ns)           1.16 ns (0.31 ns)
+aclk        2.49 ns (0.01 ns)           1.07 ns (0.01 ns)
 ==========  ==========================  ==========================
 
 The sixteen macro clock pins are on a branch of ``core_clk`` that is planned
-to arrive about 0.5 ns ahead of the register tree (0.21 to 0.28 ns in r06).
+to arrive about 0.5 ns ahead of the register tree (0.41 to 0.44 ns in r07).
 This is internal to the block and does not change the clock at the pin.
 
 In ``shift`` both clocks run at 25 MHz.
@@ -128,8 +128,8 @@ chip grid, from the pads to the crossings   1%      12 mV
 The block's sign-off check holds it to the specification's 3% from the
 crossings, with the sources above. A block figure between 2% and 3% passes that
 check but leaves less than 1% to the chip, and it will be reported here. The
-block draws 89.2 mW at 1.2 V on the sustained workload at the typical
-corner, about 74 mA per rail, and its own drop is 0.13% (run r06).
+block draws 88.6 mW at 1.2 V on the sustained workload at the typical
+corner, about 74 mA per rail, and its own drop is 0.16% (run r07).
 
 Scan
 ----

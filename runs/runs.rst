@@ -68,8 +68,19 @@ that the stage was not reached, so the figure does not exist yet.
      - 0 (router and KLayout deck)
      - 688,773; every check passes but the record, which had no row yet
 
+   * - r07
+     - e086dc5
+     - calibrated clock wire model, whole sign-off run with ``--record``
+     - +0.495 (extracted, worst mode)
+     - 0
+     - +0.065 (worst mode and corner)
+     - 0
+     - 0 (router and KLayout deck)
+     - 682,840; SIGNOFF PASS
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
-sign-off run without a miss.
+sign-off run without a miss, and ``r07_clock_model.rst`` for the calibrated clock wire model and the first
+SIGNOFF PASS.
 The routed layout is ``routed.png``.

@@ -10,12 +10,12 @@ AXI4-Lite register bank on a synchronous 57.5 MHz clock.
 
 ![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
-The whole sign-off run on the routed design (run r06, commit 281d3c2) passes
-every check of the `signoff` command but the record, which had no row to
-compare with then; that run wrote `runs/signoff.csv`, so the next whole run is
-judged against it. The project's own clock check still misses three of its own
-targets (skew, the core_clk to aclk offset and the macro lead); each stands in
-`signoff/pending` with its figure.
+The design signs off: the whole sign-off run on commit e086dc5 ends in
+**SIGNOFF PASS** (run r07, 29 checks passed; the lock, which that build
+folder could not reach, the record, which the run wrote with `--record`, and
+three checks without an object were not applicable). The project's own clock
+check misses its skew target of 0.3 ns for core_clk (0.567 ns at the slow
+corner, 0.305 ns at the fast one), which stands in `signoff/pending`.
 
 The RTL is frozen as of commit 6f2baab. Later RTL changes need a reason from a
 report, a review or a failing test, recorded in `runs/`. The outline that 48%
@@ -34,21 +34,19 @@ bottom), `die_area_um2` 3,558,829 (run r04).
 | about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits | r01, 0d4d038 |
 | 48% starting utilization, 1.25:1, long edge at the bottom | 48.5% at floorplan, core 2089.44 x 1670.76 um | r02, 0d4d038 |
 | placed setup within 5% of 8.695 ns (trial) | WNS +0.392 ns, slow corner, ideal clocks | r02, 0d4d038 |
-| setup at the slow corner with OCV, both domains | +0.306 ns, extracted, worst mode | r06, 281d3c2 |
-| hold at the slow and fast corners | +0.015 ns, worst mode and corner | r06, 281d3c2 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r06 |
-| static IR drop at most 3% per rail | 0.131% (VDD), 0.126% (VSS) at 89.2 mW | r06 |
-| DRC and LVS clean | 0 markers, LVS passes | r06 |
-| clock-pin slew, capacitance, fanout | 95 ps (150), no pin over | r06 |
-| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r06 database, `make scan-sim` |
+| setup at the slow corner with OCV, both domains | +0.495 ns, extracted, worst mode | r07, e086dc5 |
+| hold at the slow and fast corners | +0.065 ns, worst mode and corner | r07, e086dc5 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r07 |
+| static IR drop at most 3% per rail | 0.163% (VDD), 0.137% (VSS) at 88.6 mW | r07 |
+| DRC and LVS clean | 0 markers, LVS passes | r07 |
+| clock-pin slew, capacitance, fanout | 106 ps (150), no pin over | r07 |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r07 database, `make scan-sim` |
 
 Coverage by the bench is 100% of lines and branches, and the mutant bars are
 met. The project's clock check (`make check-clocks`, on the extracted final
-database of r06) misses its skew target of 0.3 ns (1.005 ns at the slow
-corner), its core_clk to aclk offset target of 0.2 ns (0.264 ns at the slow
-corner) and the plan's macro lead of 0.3 to 0.7 ns (0.21 to 0.28 ns). The
-cause is in `runs/r06_eco_signoff.rst`: the tree was balanced against a clock
-wire model about five times too resistive. The post-route ECO stage
+database of r07) meets the core_clk to aclk offset target of 0.2 ns (-0.037
+and -0.085 ns) and the plan's macro lead of 0.3 to 0.7 ns (0.41 to 0.44 ns),
+and misses its skew target as above. The post-route ECO stage
 (`flow/eco.tcl`) repairs hold and capacitance against extracted parasitics
 and buffers far clock leaves. The review findings and where each is covered
 are in `doc/design_review.rst`.
