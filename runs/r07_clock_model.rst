@@ -75,6 +75,25 @@ the worst clock-pin slew 106 ps (limit 150). ``make scan-sim`` (SCAN PASS,
 eight chains of 572 to 573 flip-flops), ``make check-targets`` (PASS) and
 ``make views`` ran on the same database.
 
+Clean checkout
+--------------
+
+A fresh clone of e086dc5 rebuilt everything with ``make gds final-image``
+(eight threads, 20:47 to 21:29). Its synthesized, routed and final databases
+are byte-identical to those of the run above (``cmp``). The clone was then
+brought to 85f43c0, which adds only documents and ``runs/signoff.csv``, so no
+stage reran, and ``make signoff`` gave (21:53)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tupelo_mip: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SCAN PASS
+    check_clocks FAIL 2
+    check_targets PASS
+
+The make target exits non-zero because the project's clock check misses its
+skew target, as listed below. ``.ci/run`` in another fresh clone, with an
+empty ``HOME``, passed its six steps in 323 s.
+
 What still misses
 -----------------
 
