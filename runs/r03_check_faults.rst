@@ -29,3 +29,14 @@ channel is 120 um, and so was not a test of the overlap check.
 
 Not run on a bad input yet: the scan shift simulation and the clock checks,
 which do not exist at this run.
+
+Added at r07 (commit 5c1858e, run on its final database)
+--------------------------------------------------------
+
+==================================  ==============================================  =================================================================
+check                               bad input                                       what it printed (exit 1 in every case)
+==================================  ==============================================  =================================================================
+unrouted nets (``check_routed``)    wires of ``u_loader.resident_role`` destroyed   ``unrouted net u_loader.resident_role``,
+                                                                                    ``FAIL the design has 1 unrouted nets``
+pin edge (``flow/views.tcl``)       ``res_valid`` moved to the top edge             ``FAIL pin res_valid is on neither the bottom nor the left edge``
+==================================  ==============================================  =================================================================
