@@ -189,6 +189,6 @@ characterized at 1.32 V and -40 C and the macro at 1.32 V and -55 C, the
 nearest view it provides.
 
 The SDC files reference their port delays to the mean clock arrival at the
-registers, through the helper procedures that the installed ``signoff``
+registers, through Tcl procedures that the installed ``signoff``
 command provides (``ports.sdc`` sources them), so they need that command at
 the chip level or the arrival written in as a number.
