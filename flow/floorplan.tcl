@@ -38,16 +38,12 @@ puts [format "logic_cell_area_um2 %.0f" $cell_area]
 puts [format "macro_area_um2 %.0f" $macro_area]
 
 # OUTLINE
-# The core holds the cells and macros at 48% and is 1.25 times as wide as it is tall. Its width is a whole number of
-# sites and its height a whole number of rows. The margins put the core origin on the signal tracks and the rows on
-# the row grid (10.08 um is 21 sites, 11.34 um is 3 rows).
-set site_width 0.48
-set row_height 3.78
+# The outline was fixed at RTL freeze and is not derived again from each synthesis. The margins put the core origin
+# on the signal tracks and the rows on the row grid (10.08 um is 21 sites, 11.34 um is 3 rows).
 set margin_x 10.08
 set margin_y 11.34
-set core_area [expr {($cell_area + $macro_area) / 0.48}]
-set core_width [expr {round(sqrt($core_area * 1.25) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / 1.25 / $row_height) * $row_height}]
+set core_width 2086.08
+set core_height 1666.98
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \

@@ -74,3 +74,10 @@ max = 13
 [[goal]]
 figure = "bench_load_stall_cycles" # load stalls at one tile every 288 cycles
 max = 0
+
+# OUTLINE, fixed at RTL freeze: 48% utilization of the measured synthesis area,
+# 1.25:1, long edge at the bottom (die 2106.24 x 1689.66 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3558800.0
+max = 3558860.0
