@@ -4,11 +4,26 @@ open_stage $::env(RESULTS_DIR)/6_5_route.odb
 
 # EXTRACTION
 # The kit's OpenRCX rules and via resistances, as the sign-off extraction uses them, in a separate session.
+# The rules are nominal only. Sign-off times the slow corner with 12% more capacitance and the fast corner with 12%
+# less, for the spread of the kit's max and min rule sets, so each corner here reads the SPEF with its capacitance
+# unit scaled alike. A nominal SPEF at both corners reads hold at the macro inputs about 0.05 ns better than sign-off
+# does, because the long macro clock branch gains more delay from the extra capacitance than the data paths do.
 proc extract {odb name} {
   set spef $::env(RESULTS_DIR)/$name.spef
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      fail "$spef has no capacitance unit of 1 PF to scale"
+    }
+    set corner_spef $::env(RESULTS_DIR)/${name}_$corner.spef
+    set file [open $corner_spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $corner_spef
+    file delete $corner_spef
   }
 }
 
@@ -122,10 +137,10 @@ proc add_clock_leaves {} {
 }
 
 # CAPACITANCE
-# The sign-off extraction at the slow corner gives about 11% more than ours, so every driver above 85% of its
-# Liberty limit is repaired. repair_design leaves the macro read-data nets alone, and several run about 260 um
-# from the macro pin to the register. An overloaded buffer is sized up until its limit clears the load, and any other
-# driver gets a buffer beside it, large enough for the load, that takes all its loads.
+# The slow corner carries sign-off's capacitance, so every driver above 95% of its Liberty limit is repaired, which
+# leaves room for the wires of the new cells. repair_design leaves the macro read-data nets alone, and several run
+# about 260 um from the macro pin to the register. An overloaded buffer is sized up until its limit clears the load,
+# and any other driver gets a buffer beside it, large enough for the load, that takes all its loads.
 proc capacitance_limits {files} {
   set limits [dict create]
   foreach path $files {
@@ -166,18 +181,18 @@ proc repair_heavy_nets {limits prefix} {
     } else {
       fail "no capacitance limit for $master/$terminal"
     }
-    if {$limit <= 0 || [$net capacitance $scene max] <= 0.85 * $limit} continue
+    if {$limit <= 0 || [$net capacitance $scene max] <= 0.95 * $limit} continue
     set load [$net capacitance $scene max]
     if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 16} {
       while {$size < 16} {
         set size [expr {$size * 2}]
-        if {[dict get $limits sg13g2_buf_$size X] * 1e-12 * 0.85 > $load} break
+        if {[dict get $limits sg13g2_buf_$size X] * 1e-12 * 0.95 > $load} break
       }
       $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
       incr sized
     } else {
       set size 4
-      while {$size < 16 && [dict get $limits sg13g2_buf_$size X] * 1e-12 * 0.85 <= $load} {
+      while {$size < 16 && [dict get $limits sg13g2_buf_$size X] * 1e-12 * 0.95 <= $load} {
         set size [expr {$size * 2}]
       }
       set name ${prefix}_capacitance_buffer_[incr buffered]
