@@ -170,6 +170,28 @@ check-clocks: $(RESULTS)/final.odb
 check-targets: $(RESULTS)/final.odb
 	CHECK_ODB=$< $(OPENROAD) tests/targets/check_targets.tcl 2>&1 | tee $(REPORTS)/check_targets.txt
 
+# POWER SOURCES
+# The feed points of the chip's TopMetal2 grid on the block's TopMetal1 straps, written into the sign-off configuration.
+.PHONY: power-sources
+power-sources: $(RESULTS)/final.odb
+	POWER_ODB=$< $(OPENROAD) flow/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+
+# PATH REPORT
+# The worst paths of each mode and corner, and the global-route crowding. The flow extracts at nominal capacitance,
+# and sign-off at 12% more for its slow corner and 12% less for its fast one, so PATHS_SPEF_DIR can name sign-off's
+# corner parasitics (build/signoff/tupelo_mip/parasitics) to match its slacks.
+PATHS_SPEF_DIR ?=
+.PHONY: report-paths
+report-paths: $(RESULTS)/final.odb $(RESULTS)/final.spef $(RESULTS)/6_4_grt.odb
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    spef=$(RESULTS)/final.spef; \
+	    if [ -n "$(PATHS_SPEF_DIR)" ]; then spef=$$(ls $(PATHS_SPEF_DIR)/$${corner}_*.spef); fi; \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SPEF=$$spef $(OPENROAD) flow/report_paths.tcl 2>&1 \
+	      | tee $(REPORTS)/paths_$${mode}_$${corner}.txt; \
+	  done; \
+	done
+
 # CHECKS AND REPORTS
 early: $(RESULTS)/5_3_place.odb
 	signoff run signoff/tupelo_mip.toml --early $< --out build/signoff_early

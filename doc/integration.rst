@@ -103,11 +103,19 @@ nothing on TopMetal2. TopMetal2 is free over the whole block for the chip's
 grid and routing, and TopMetal1 is not.
 
 We assume a chip grid with horizontal TopMetal2 straps over the block, ``VDD``
-and ``VSS`` alternating, 10 um wide, with one strap of each net every 100 um,
-and TopVia2 vias wherever a strap crosses a TopMetal1 strap of its net. These
-crossings are the sources at which the block's static IR drop is judged. A
-chip grid that is coarser than this one needs the block's IR-drop figure
-redone.
+and ``VSS`` alternating, 10 um wide, with one strap of each net every 100 um.
+The first ``VDD`` strap lies 50 um above the bottom edge of the die, and the
+``VSS`` straps lie halfway between the ``VDD`` straps. A TopVia2 via joins a
+strap to every TopMetal1 strap of its net that it crosses.
+
+These crossings are the sources at which the block's static IR drop is judged,
+459 on ``VDD`` and 448 on ``VSS`` in run r07, each on the centre line of a
+TopMetal1 strap. ``make power-sources`` finds the TopMetal1 straps in the final
+database and writes the crossings into the sign-off configuration
+(``signoff/tupelo_mip.toml``). The pitch and the offset are set at the top of
+``flow/power_sources.tcl``, and the target must be run again when they or the
+block's straps change. A chip grid that is coarser than this one needs the
+block's IR-drop figure redone.
 
 IR-drop share
 ~~~~~~~~~~~~~

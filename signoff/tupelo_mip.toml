@@ -78,8 +78,9 @@ what = "constant_output"
 names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
 reason = "every AXI response is OKAY by the interface specification"
 
-# The chip's TopMetal2 grid as the integration notes assume it: horizontal straps of each net every 100 um, VDD and
-# VSS alternating, with vias where they cross the block's TopMetal1 straps of the same net.
+# Feed points where the chip's TopMetal2 grid, as the integration notes assume it, crosses the block's TopMetal1
+# straps of the same net. Both lists are generated from the final database by flow/power_sources.tcl
+# (make power-sources), which holds the grid's pitch and offset. Edit the grid there, not the lists.
 [power]
 sources.VDD = [
   ["TopMetal1", 61.48, 50.0], ["TopMetal1", 137.08, 50.0], ["TopMetal1", 212.68, 50.0], ["TopMetal1", 288.28, 50.0], ["TopMetal1", 363.88, 50.0], ["TopMetal1", 439.48, 50.0], ["TopMetal1", 515.08, 50.0], ["TopMetal1", 590.68, 50.0], ["TopMetal1", 666.28, 50.0], ["TopMetal1", 741.88, 50.0], ["TopMetal1", 817.48, 50.0], ["TopMetal1", 893.08, 50.0], ["TopMetal1", 968.68, 50.0], ["TopMetal1", 1044.28, 50.0], ["TopMetal1", 1119.88, 50.0], ["TopMetal1", 1195.48, 50.0], ["TopMetal1", 1271.08, 50.0], ["TopMetal1", 1346.68, 50.0], ["TopMetal1", 1422.28, 50.0], ["TopMetal1", 1497.88, 50.0], ["TopMetal1", 1573.48, 50.0], ["TopMetal1", 1649.08, 50.0], ["TopMetal1", 1724.68, 50.0], ["TopMetal1", 1800.28, 50.0], ["TopMetal1", 1875.88, 50.0], ["TopMetal1", 1951.48, 50.0], ["TopMetal1", 2027.08, 50.0],
