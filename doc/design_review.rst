@@ -12,7 +12,7 @@ Findings
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 34 8 27 26
 
    * - id
      - failing case
@@ -32,18 +32,19 @@ Findings
        sampler's read edge (6) minus the loader's level-0 write edge (3). The
        first write of the next tile then lands at C + 7, after the last read
        at C + 6.
-     - bench run ``gapped``, with the macro model flagging a read and a write
-       of one word at one edge
+     - Bench run ``gapped`` with the collision-flagging SRAM model. Passes on
+       the RTL and the netlists in run r07.
    * - R2
-     - A request in each cycle, ``res_ready`` low for 40 cycles, then high. With
-       16 credits the queue fills. Afterwards one result leaves and one
+     - A request in each cycle, ``res_ready`` low for 40 cycles, then high.
+       With 16 credits the queue fills. Afterwards one result leaves and one
        request enters at each edge, the queue does not drain, and each later
        result leaves 15 cycles after its request while the port is ready.
      - high
      - Credits cap the requests in flight plus the queued results, and the
        queue has the same depth. The cap was first set to 14 and is now 13
        (N2).
-     - bench run ``backpressure``
+     - Bench run ``backpressure``. Passes on the RTL and the netlists in run
+       r07.
    * - R3
      - With the credit taken when a request leaves the two-entry port
        register, two requests can wait there while ``res_ready`` is low across
@@ -54,7 +55,8 @@ Findings
      - The credit is taken when a request transfers at the port, so
        ``req_ready`` is high only when the request can enter the square stage
        at the next edge. The port register now holds one entry.
-     - bench run ``commit_stall``
+     - Bench run ``commit_stall``. Passes on the RTL and the netlists in run
+       r07. No assertion on the port register.
    * - R4
      - In ``shift`` the flip-flops that drive ``A_MEN``, ``A_ADDR``,
        ``B_MEN``, ``B_WEN`` and ``B_ADDR`` carry random data. With eight
@@ -64,21 +66,21 @@ Findings
      - medium
      - ``texel_sram`` holds both ``MEN`` inputs low while ``scan_en`` is high.
        In ``func``, ``scan_en`` is 0 by case analysis.
-     - scan shift simulation through all chains with the collision-flagging
-       SRAM model (not written or run yet)
+     - ``make scan-sim`` on the final database of run r07. SCAN PASS, no
+       ``MEN`` high in shift, 0 SRAM model errors.
    * - R5
      - With the macro clock 0.5 ns early, 5% derate on a tree of about 2.2 ns
        leaves about 0.3 ns of hold credit. A register with 0.24 ns from clock
        to output reaches a macro pin 0.54 ns after the macro clock, against an
-       input hold of about 0.8 to 1.0 ns. About 400 inputs therefore need a
-       delay cell. About 255 constant inputs per macro take a tie cell each, 2,040
+       input hold of about 0.8 to 1.0 ns, so about 400 inputs need a delay
+       cell. About 255 constant inputs per macro take a tie cell each, 2,040
        in all. The cell estimate carried none of these.
      - low
      - The cells are placed in the channels beside the pins, and the channel
        width is sized for them. The cell-count comparison uses logic cells at
        synthesis with buffers and ties aside, as the sign-off size check does.
-     - placed and routed runs in ``runs/``: cell and area breakdown, hold
-       slack at the slow and fast corners
+     - Run r07. Hold +0.065 ns (slow) and +0.098 ns (fast) with 1,303 hold
+       cells and 2,063 ties. Size check 30,238 logic cells.
    * - R6
      - The smallest flip-flop of the kit is 49 um2, and 6,000 flip-flops take
        0.29 mm2. The first estimate of 0.45 mm2 of cells would leave about
@@ -87,8 +89,8 @@ Findings
      - low
      - The plan expects 0.55 to 0.65 mm2 of cells, and the outline is sized
        at RTL freeze from the measured synthesis area.
-     - trial synthesis area in ``runs/``, and the outline derivation in the
-       specification (Main sizes and margins)
+     - Run r01 (471,615 um2 without ABC's buffers, 547,744 um2 with them),
+       and the specification (Main sizes and margins).
    * - N1
      - Nothing ties a request to its tile. The transform block holds its last
        requests for tile N while ``req_ready`` is low, for example with the
@@ -100,7 +102,8 @@ Findings
      - The request carries a ``last`` bit (``req_data[106]``). A built tile
        commits only once the resident tile's last request has transferred,
        and ``req_ready`` is low between that request and the commit.
-     - bench run ``last_early``, and the marks of the ``workload`` run
+     - Bench run ``last_early`` and the marks of ``workload``. Pass on the
+       RTL and the netlists in run r07.
    * - N2
      - Fourteen credits allow a 14-cycle latency with the result port ready
        throughout. ``res_ready`` is low until 13 results are queued, a 14th
@@ -112,13 +115,34 @@ Findings
        sustains one request per cycle with the 12-cycle pipeline and a
        registered ``req_ready``. The reserve stage is withdrawn, because
        spending it would need a 14th credit.
-     - bench runs ``latency13`` and ``backpressure``
+     - Bench runs ``latency13`` and ``backpressure``. Pass on the RTL and the
+       netlists in run r07.
 
-Status of the covering runs: the bench runs for R1 to R3, N1 and N2 pass on
-the RTL (commit 588c6bc, every result compared with the model, no collision
-reported by the macro model). R5 and R6 have their trial figures in runs r01
-and r02. Hold slack after repair, for R5, and the scan shift simulation, for
-R4, wait for the clock tree and the stitched chains and have not been run.
+Every run named in the table has been made and passes. The sign-off run of
+r07 passed all twelve bench runs on the RTL, and on the synthesized and final
+netlists from three random initial states and from all ones. The SRAM model
+reported no collision in any of them.
+
+The scan shift simulation ran on the same final database at 25 MHz with
+the collision-flagging SRAM model. It walked a one and then a checkerboard
+through the eight chains (4,583 flip-flops, chains of 572 and 573), checked
+every flip-flop at every edge, and found no unknown after capture.
+
+Hold slack at sign-off is the worst of both modes, after the post-route ECO.
+The 1,303 hold cells are the ``sg13g2_dlygate4sd3_1`` instances counted in
+the final database of r07, every one of them inserted by hold repair. Only
+378 of them stand in front of macro inputs (333 inputs, against about 400
+estimated). The other 925 sit on register and scan paths, which the estimate
+did not carry. Of the 2,063 tie cells, 2,056 drive macro inputs. With all of
+these in place, the design routed with no overflow and no DRC marker.
+
+The following were not run or not shown:
+
+* R3 has no assertion that a request never waits in the port register,
+  because the bench cannot see that register. The finding is shown by
+  results only.
+* The scan shift simulation has not been run on a bad input, for example
+  with the ``MEN`` gating removed, so it has not yet been seen to fail.
 
 Cases that held
 ---------------
@@ -126,7 +150,7 @@ Cases that held
 * The storage regions keep port A and port B apart in both tile roles while
   both tiles are live.
 * The busiest odd-role port B (banks 2 and 3 in quad rows 7 and 15) needs 14
-  writes in 16 cycles. The review expected a three-entry queue; with the
+  writes in 16 cycles. The review expected a three-entry queue. With the
   writes registered and one pop a cycle, a search over every quad spacing
   showed that two entries suffice, and the bank writer has two.
 * The macro read path, the gather, the channel exits, the pin edges, the
