@@ -89,16 +89,135 @@ foreach inst [$block getInsts] {
 }
 puts "macro_clock_pins [llength $macro_pins]"
 
-# CLOCK TREES
-# The kit's Liberty allows a fanout of 8, which binds the clock tree too.
-# Buffers must not land on a macro, since legalizing them hundreds of microns away broke the clock slew limit.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load -obstruction_aware
+# CLOCK GATE GROUPS
+# Each clock gate drives one group of at most 64 registers within 450 um of half-perimeter. A gate whose registers
+# spread wider is cloned, one clone to each group, and registers on the bare clock get a head buffer in place of a
+# gate. Groups are cut in halves along their longer side until they fit.
+proc bisect {items max_count max_span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $max_count && $width + $height <= $max_span} {
+    return [list $items]
+  }
+  set items [lsort -integer -index [expr {$width > $height ? 0 : 1}] $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [bisect [lrange $items 0 [expr {$half - 1}]] $max_count $max_span] \
+            [bisect [lrange $items $half end] $max_count $max_span]]
+}
+
+proc centroid {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 0]
+    incr y [lindex $item 1]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc sink_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [list {*}[location [$iterm getInst]] $iterm]
+    }
+  }
+  return $items
+}
+
+proc move_sinks {items net} {
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set group_span [expr {round(450 * $dbu)}]
+set gates {}
+set direct {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend direct [list {*}[location [$iterm getInst]] $iterm]
+  }
+}
+
+set clones 0
+set gate_outputs {}
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set groups [bisect [sink_items $output] 64 $group_span]
+  $gate setLocation {*}[centroid [lindex $groups 0]]
+  lappend gate_outputs $output
+  foreach group [lrange $groups 1 end] {
+    set name clock_gate_clone_[incr clones]
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {GATE SCE CLK} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_output [odb::dbNet_create $block ${name}_out]
+    $clone_output setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_output
+    $clone setLocation {*}[centroid $group]
+    $clone setPlacementStatus PLACED
+    move_sinks $group $clone_output
+    lappend gate_outputs $clone_output
+  }
+}
+set heads 0
+foreach group [bisect $direct 64 $group_span] {
+  set output [new_buffer clock_head_[incr heads] sg13g2_buf_2 $clock_net {*}[centroid $group]]
+  move_sinks $group $output
+  lappend gate_outputs $output
+}
+puts "clock_gates [llength $gates] clones $clones heads $heads"
+
+# GATE DRIVERS AND LEAF BUFFERS
+# The kit's clock gate is a weak cell, so each gate drives only a buffer beside it. That buffer drives up to eight
+# leaf buffers, and each leaf buffer up to eight registers, the fanout limit of the kit's Liberty. Every register
+# thus sits two buffers below its gate or head.
+set drivers {}
+set leaves 0
+foreach output $gate_outputs {
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  set groups [bisect [sink_items $output] 8 [expr {1 << 30}]]
+  set driver clock_drive_[expr {[llength $drivers] + 1}]
+  set drive_net [new_buffer $driver sg13g2_buf_4 $output {*}[location $gate]]
+  set pins {}
+  foreach group $groups {
+    set leaf [new_buffer clock_tap_[incr leaves] sg13g2_buf_4 $drive_net {*}[centroid $group]]
+    move_sinks $group $leaf
+    foreach item $group {
+      set iterm [lindex $item 2]
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  lappend drivers [list $driver $pins]
+}
+puts "clock_drivers [llength $drivers] leaf_buffers $leaves"
+detailed_placement
+
+# CLOCK TRUNKS
+# The tree builder buffers only the nets it is given, so each clock gets a trunk to its gates and heads and the leaf
+# nets stay as built. The buffers must not land on a macro, since legalizing them hundreds of microns away broke the
+# clock slew limit.
+clock_tree_synthesis -clk_nets [list [$clock_net getName] [[[$block findBTerm aclk] getNet] getName]] \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 detailed_placement
 
 # CLOCK FANOUT
-# The tree builder still gives the root of a gated tree up to 16 loads. Such a driver is cloned, and each clone takes
-# eight of the loads, ordered along the longer side of their spread, so the tree keeps its depth.
+# A tree driver with more than eight loads is cloned, and each clone takes eight of the loads, ordered along the
+# longer side of their spread, so the tree keeps its depth.
 for {set pass 0} {$pass < 3} {incr pass} {
   set split 0
   foreach net [$block getNets] {
@@ -152,6 +271,71 @@ for {set pass 0} {$pass < 3} {incr pass} {
   puts "clock_nets_split $split"
   if {!$split} break
 }
+detailed_placement
+estimate_parasitics -placement
+
+# GROUP BALANCE
+# The trunk reaches the gates within a few tenths of a nanosecond, and the groups differ in load and spread. Groups
+# that arrive well after the median first get a larger gate driver, once, since a larger one would load the weak gate
+# more. Every other group is then slowed to the latest arrival, by a smaller driver and then by stages ahead of it.
+# Arrivals are taken at the slow corner.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc group_means {drivers} {
+  lassign [::clock_arrival::measure core_clk] name arrivals means
+  set result {}
+  foreach entry $drivers {
+    lassign $entry driver pins
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [dict get $arrivals [get_pins $pin] slow]}]
+    }
+    lappend result [list $driver [expr {$sum / [llength $pins] * 1e9}]]
+  }
+  return [lsort -real -index 1 $result]
+}
+
+set sorted [group_means $drivers]
+set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+set upsized 0
+foreach entry $sorted {
+  lassign $entry driver mean
+  if {$mean > $median + 0.08} {
+    [$block findInst $driver] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr upsized
+  }
+}
+puts "clock_drivers_upsized $upsized"
+estimate_parasitics -placement
+
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set extra 0
+for {set pass 0} {$pass < 12} {incr pass} {
+  set sorted [group_means $drivers]
+  if {$pass == 0} {
+    set target [lindex $sorted end 1]
+  }
+  puts [format "group_balance pass %d min %.3f target %.3f max %.3f" $pass [lindex $sorted 0 1] $target \
+          [lindex $sorted end 1]]
+  set changed 0
+  foreach entry $sorted {
+    lassign $entry driver mean
+    if {$mean > $target - 0.03} continue
+    set inst [$block findInst $driver]
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$size > 0} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size - 1}]]]
+    } else {
+      delay_stage [[$inst findITerm A] getNet] clock_group_delay_[incr extra]
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    }
+    incr changed
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+puts "clock_group_delay_stages $extra"
 detailed_placement
 estimate_parasitics -placement
 

@@ -274,10 +274,10 @@ proc clear_touched_wires {before prefix} {
 # ROUNDS
 # Each round starts the incremental global route before its first edit, so that the router follows every new cell
 # and net; repairs against the extracted parasitics; legalizes; routes the touched nets; and extracts again. The
-# first round also buffers the far clock leaves. Hold keeps 0.1 ns of margin, since a new cell's own wires are unknown
-# until it is routed. repair_design is not used here: it counts the antenna diodes as fanout and splits such nets
-# with the weakest buffer, whose wire it cannot see yet. The second round repairs
-# what the first round's new wires brought, now that they are extracted.
+# first round also buffers the far clock leaves. Hold is repaired to 0.11 ns, since a new cell's own wires are unknown
+# until it is routed, and routing the second round's cells alone took about 1 ps from a 0.1 ns margin. repair_design
+# is not used here: it counts the antenna diodes as fanout and splits such nets with the weakest buffer, whose wire
+# it cannot see yet. The second round repairs what the first round's new wires brought, now that they are extracted.
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 extract $results/6_5_route.odb 6_6_eco_0
@@ -296,7 +296,7 @@ while {$round < 2} {
     add_clock_leaves
   }
   repair_heavy_nets $limits $prefix
-  repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
+  repair_timing -hold -hold_margin 0.11 -setup_margin 0.1
   report_figures ${prefix}_repaired
   legalize_new_cells $before
   clear_touched_wires $before $prefix
