@@ -513,11 +513,29 @@ Clock trees
 
 ``core_clk`` and ``aclk`` enter on the left edge, and each has a tree of its
 own. The two trees are balanced against each other, since paths between the
-domains are timed as synchronous. The sixteen macro clock pins (``A_CLK`` and ``B_CLK`` of
-the eight macros) are on a separate branch of ``core_clk``, planned to arrive
-about 0.5 ns ahead of the register tree. The early branch gains read-path
-margin. It costs hold margin at the macro inputs, which is repaired with delay
-cells in the channels (see Channel width below).
+domains are timed as synchronous. The sixteen macro clock pins (``A_CLK`` and
+``B_CLK`` of the eight macros) are on a separate branch of ``core_clk``,
+planned to arrive about 0.5 ns ahead of the register tree. The early branch
+gains read-path margin. It costs hold margin at the macro inputs, which is
+repaired with delay cells in the channels (see Channel width below).
+
+The register tree of ``core_clk`` is built in three parts:
+
+* Each clock gate drives one group of at most 64 registers lying within
+  450 um of half-perimeter. A gate whose registers spread wider is cloned, one
+  clone per group. Registers on the bare clock get a head buffer in place of a
+  gate.
+* Below each gate or head, one driver buffer feeds up to eight leaf buffers,
+  and each leaf buffer feeds up to eight registers, the fanout limit of the
+  kit's Liberty. Every register therefore sits at the same depth below its
+  gate.
+* A trunk from the clock pin reaches every gate and head at one depth. The
+  groups are then balanced to the latest one by sizing their driver buffers
+  and adding stages ahead of them.
+
+A shared trunk keeps the unshared part of a path's clock short, which is what
+the 5% derate charges, and it keeps the spread within the target derived
+under Main sizes and margins.
 
 Power grid
 ~~~~~~~~~~
@@ -562,8 +580,11 @@ The core edges are rounded to the placement sites and rows, and the die adds
 margins of 10.08 um at the sides and 11.34 um at the top and bottom so that the
 core lies on the routing tracks. The RTL is frozen as of commit 6f2baab, and
 the outline of its synthesis (run r04) is the fixed outline: core
-2086.08 x 1666.98 um, die 2106.24 x 1689.66 um, die area 3,558,829 um2. The spine is then 718 um wide and the bottom band 522
-um high, a little less than the estimates below.
+2086.08 x 1666.98 um, die 2106.24 x 1689.66 um, die area 3,558,829 um2. The
+floorplan states these numbers and no longer derives them, so a later
+synthesis cannot move the die, and it prints the starting utilization that
+the netlist gives in them (48.5% for the frozen RTL). The spine is then 718 um
+wide and the bottom band 522 um high, a little less than the estimates below.
 
 We had planned 0.55 to 0.65 mm2 of cells. The flip-flops alone take 0.29 mm2
 (6,000 x 49 um2 for ``sg13g2_dfrbpq_1``), and scan later adds about 16% of
@@ -656,6 +677,30 @@ The macro inputs have ample setup margin, even with the early clock. The slow
 Liberty gives a negative address setup over its whole table (-0.73 ns at
 0.107 ns slews), -0.86 ns for ``B_DIN`` and 0.32 ns for ``A_MEN`` (0.97 ns at
 the slowest slews).
+
+Clock skew
+~~~~~~~~~~
+
+The register tree of each clock must keep all its registers within 0.3 ns of
+one another at both corners. Port budgets count from the mean clock arrival at
+the registers, and the sign-off rule holds every register on a port path
+within 300 ps of that mean (2% of the period is less). A spread of 0.3 ns keeps
+every register within that bound, so the rule holds for any register that a
+port path may reach, not only today's. The same figure bounds what skew takes
+from an internal path:
+
+====================================================  ==========
+item                                                  ns
+====================================================  ==========
+``core_clk`` period                                   8.695
+register spread, at most                              0.3
+5% derate, early and late, on 1 ns of unshared path   0.1
+share of the period                                   about 5%
+====================================================  ==========
+
+The macro branch is held apart from this target. It leads the registers by
+0.3 to 0.7 ns at the slow corner (planned 0.5 ns), and ``aclk`` is kept within
+0.2 ns of ``core_clk`` at both corners.
 
 Gather
 ~~~~~~

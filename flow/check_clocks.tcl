@@ -47,7 +47,9 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef -corner $corner $::env(CHECK_SPEF)
   }
 } else {
+  # The flow stages' clock wire resistance, calibrated against the extraction
   figure clock_parasitics placement_estimate
+  set_wire_rc -clock -resistance 0.5e-3 -capacitance 1.44812e-4
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
