@@ -274,13 +274,35 @@ for {set pass 0} {$pass < 3} {incr pass} {
 detailed_placement
 estimate_parasitics -placement
 
+# LEAF SIZES
+# A leaf buffer whose registers see a slow clock edge is sized up before the groups are balanced. The clock-pin slew
+# limit is 150 ps at the typical corner, and the ECO stage judges it at the slow corner with 0.12 ns. Left for the
+# ECO, such a leaf got more buffers of its own there, which unbalanced its group by up to 0.2 ns.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set taps_upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clock_tap_* [$inst getName]]} continue
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [[lindex [$pin vertices] 0] slew rise max])}]
+  }
+  if {$worst > 0.09e-9} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr taps_upsized
+  }
+}
+puts "clock_taps_upsized $taps_upsized"
+
 # GROUP BALANCE
 # The trunk reaches the gates within a few tenths of a nanosecond, and the groups differ in load and spread. Groups
 # that arrive well after the median first get a larger gate driver, once, since a larger one would load the weak gate
 # more. Every other group is then slowed to the latest arrival, by a smaller driver and then by stages ahead of it.
 # Arrivals are taken at the slow corner.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc group_means {drivers} {
   lassign [::clock_arrival::measure core_clk] name arrivals means

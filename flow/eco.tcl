@@ -76,22 +76,30 @@ proc snapshot {} {
 
 
 # CLOCK LEAVES
-# A few leaf buffers of the register tree stand hundreds of microns from their registers, and the long leaf wire
-# breaks the clock-pin slew limit of 150 ps at the typical corner. The far registers get a buffer of their own at
-# their centre, one for each group within 100 um. The limit is judged at the slow corner, where the slew is larger.
-# The new buffer takes its input from the net ahead of the leaf buffer, so the far registers gain no stage of delay,
-# since several of them sit on port paths, whose registers must stay within 0.5 ns of the clock's mean arrival.
+# A leaf buffer whose registers see a clock-pin slew near the limit of 150 ps at the typical corner, judged here at
+# the slow corner with 0.12 ns, is sized up one step, which moves its group's arrival by a few picoseconds. Where
+# the driver is no buffer or is already the largest, the far registers get a buffer of their own at their centre,
+# one for each group within 100 um. It takes its input from the net ahead of the leaf buffer, so the far registers
+# gain no stage of delay, since several of them sit on port paths.
 proc add_clock_leaves {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaf_buffers 0
+  set upsized 0
   dict for {net_name iterms} [slow_clock_pins 0.12] {
     set net [$block findNet $net_name]
     set source $net
+    set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set source [[[$iterm getInst] findITerm A] getNet]
+        set driver [$iterm getInst]
+        set source [[$driver findITerm A] getNet]
       }
+    }
+    if {$driver ne "" && [regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> size] && $size < 16} {
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+      incr upsized
+      continue
     }
     set groups {}
     set left $iterms
@@ -134,6 +142,7 @@ proc add_clock_leaves {} {
     }
   }
   puts "clock_leaf_buffers $leaf_buffers"
+  puts "clock_leaf_drivers_upsized $upsized"
 }
 
 # CAPACITANCE
