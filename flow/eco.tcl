@@ -145,6 +145,73 @@ proc add_clock_leaves {} {
   puts "clock_leaf_drivers_upsized $upsized"
 }
 
+# CLOCK GROUPS
+# The tree stage balanced the register groups below the clock gates on the placement estimate, and routing moves
+# some of them by up to 0.2 ns, mostly at the far ends of the trunk. In the first round, a gate driver whose group
+# arrives more than 0.05 ns from the median at the slow corner is sized one step, down when the group is early and
+# up when it is late. Finer schemes were tried and dropped: changes here reroute the driver's nets, and groups whose
+# driver went to sg13g2_buf_1, or that gained a buffer stage, came out up to 0.2 ns later than predicted.
+proc clock_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_drive_* [$inst getName]]} continue
+    set pins {}
+    set nets [list [[$inst findITerm X] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm X] getNet]
+        } else {
+          lappend pins [$load getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    dict set groups [$inst getName] $pins
+  }
+  return $groups
+}
+
+proc clock_group_means {groups} {
+  lassign [::clock_arrival::measure core_clk] name arrivals means
+  set result {}
+  dict for {driver pins} $groups {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [dict get $arrivals [get_pins $pin] slow]}]
+    }
+    lappend result [list $driver [expr {$sum / [llength $pins] * 1e9}]]
+  }
+  return [lsort -real -index 1 $result]
+}
+
+proc balance_clock_groups {prefix} {
+  set block [ord::get_db_block]
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set means [clock_group_means [clock_groups]]
+  set median [lindex $means [expr {[llength $means] / 2}] 1]
+  puts [format "${prefix}_clock_groups %d earliest %.3f median %.3f latest %.3f" [llength $means] \
+          [lindex $means 0 1] $median [lindex $means end 1]]
+  set resized 0
+  foreach entry $means {
+    lassign $entry driver mean
+    set inst [$block findInst $driver]
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$mean < $median - 0.05 && $size > 0} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size - 1}]]]
+      incr resized
+    } elseif {$mean > $median + 0.05 && $size >= 0 && $size < [llength $sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "${prefix}_clock_drivers_resized $resized"
+}
+
 # CAPACITANCE
 # The slow corner carries sign-off's capacitance, so every driver above 95% of its Liberty limit is repaired, which
 # leaves room for the wires of the new cells. repair_design leaves the macro read-data nets alone, and several run
@@ -303,6 +370,7 @@ while {$round < 2} {
   global_route -start_incremental
   if {$round == 1} {
     add_clock_leaves
+    balance_clock_groups $prefix
   }
   repair_heavy_nets $limits $prefix
   repair_timing -hold -hold_margin 0.11 -setup_margin 0.1
@@ -320,6 +388,8 @@ while {$round < 2} {
   save_stage 6_6_eco
   extract $results/6_6_eco.odb 6_6_eco_$round
   report_figures $prefix
+  set means [clock_group_means [clock_groups]]
+  puts [format "${prefix}_clock_group_means %.3f to %.3f" [lindex $means 0 1] [lindex $means end 1]]
 }
 puts "eco_rounds $round"
 
