@@ -7,7 +7,7 @@ drives the tile-load and request streams and takes the results. The left edge
 carries the AXI4-Lite slave, the clocks, the resets and scan. The core is a
 1.25:1 rectangle of 2,086.08 x 1,666.98 um inside a die of 2,106.24 x
 1,689.66 um, fixed at RTL freeze from the measured synthesis area. Figures are
-from the whole sign-off run r07 unless a line says otherwise.
+from the whole sign-off run r10 unless a line says otherwise.
 
 Clocks
 ------
@@ -27,17 +27,18 @@ pins. The chip must balance the two clocks to the block's pins and state the
 skew that remains, which we then add to the paths between the domains.
 
 The insertion delays of the two clocks inside the block, measured from the
-extracted final database (run r07), are below. The timing models carry them.
+extracted final database (run r10), are below. The timing models that
+``make views`` writes carry them.
 
 ==========  ==========================  ==========================
 clock       slow corner, mean (spread)  fast corner, mean (spread)
 ==========  ==========================  ==========================
-core_clk    2.52 ns (0.57 ns)           1.16 ns (0.31 ns)
-aclk        2.49 ns (0.01 ns)           1.07 ns (0.01 ns)
+core_clk    2.37 ns (0.30 ns)           1.08 ns (0.20 ns)
+aclk        2.38 ns (0.02 ns)           1.02 ns (0.01 ns)
 ==========  ==========================  ==========================
 
 The sixteen macro clock pins are on a branch of ``core_clk`` that is planned
-to arrive about 0.5 ns ahead of the register tree (0.41 to 0.44 ns in r07).
+to arrive about 0.5 ns ahead of the register tree (0.57 to 0.60 ns in r10).
 This is internal to the block and does not change the clock at the pin.
 
 In ``shift`` both clocks run at 25 MHz.
@@ -109,7 +110,7 @@ The first ``VDD`` strap lies 50 um above the bottom edge of the die, and the
 strap to every TopMetal1 strap of its net that it crosses.
 
 These crossings are the sources at which the block's static IR drop is judged,
-459 on ``VDD`` and 448 on ``VSS`` in run r07, each on the centre line of a
+459 on ``VDD`` and 448 on ``VSS`` in run r10, each on the centre line of a
 TopMetal1 strap. ``make power-sources`` finds the TopMetal1 straps in the final
 database and writes the crossings into the sign-off configuration
 (``signoff/tupelo_mip.toml``). The pitch and the offset are set at the top of
@@ -136,8 +137,8 @@ chip grid, from the pads to the crossings   1%      12 mV
 The block's sign-off check holds it to the specification's 3% from the
 crossings, with the sources above. A block figure between 2% and 3% passes that
 check but leaves less than 1% to the chip, and it will be reported here. The
-block draws 88.6 mW at 1.2 V on the sustained workload at the typical
-corner, about 74 mA per rail, and its own drop is 0.16% (run r07).
+block draws 78.0 mW at 1.2 V on the sustained workload at the typical
+corner, about 65 mA per rail, and its own drop is 0.13% (run r10).
 
 Scan
 ----

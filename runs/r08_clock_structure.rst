@@ -32,13 +32,13 @@ driver loads the gate more and arrives later. Late groups are therefore left
 alone. Undoing a smaller driver that overshot changed little (0.172 against
 0.163 ns) and was dropped.
 
-=======================================  ============  ============
-tree stage, placement estimate           r07           r08
-=======================================  ============  ============
-core_clk spread, slow / fast             0.470 / 0.255 0.163 / 0.074
-core_clk insertion, slow / fast          2.523 / 1.119 2.449 / 1.082
-clock gates and heads                    98            239
-=======================================  ============  ============
+=======================================  ===============  ===============
+tree stage, placement estimate           r07              r08
+=======================================  ===============  ===============
+core_clk spread, slow / fast             0.470 / 0.255    0.163 / 0.074
+core_clk insertion, slow / fast          2.523 / 1.119    2.449 / 1.082
+clock gates and heads                    98               239
+=======================================  ===============  ===============
 
 The flow then ran from a clean clone at commit 2848d68 with ``make signoff
 SIGNOFF_ARGS=--record`` (23:27 to 00:27, eight threads)::
@@ -64,19 +64,19 @@ where its registers' slow slew exceeds 0.09 ns (148 of 828), before the groups
 are balanced, and the ECO sizes such a driver up one step instead of adding
 buffers. The next run added one ECO leaf buffer.
 
-=======================================  ============  ============
-sign-off run (``make signoff``)          r07           r08
-=======================================  ============  ============
-setup, worst mode, slow                  +0.495 ns     +0.412 ns
-hold, worst mode and corner              +0.065 ns     +0.111 ns
-clock power (``clock_power_mw``)         21.1 mW       10.9 mW
-total power                              88.6 mW       78.1 mW
-clock-pin slew, typical                  106 ps        77 ps
-port-register skew                       0.279 ns      0.303 ns
-cell area                                682,840 um2   638,480 um2
-clock tree cells (check_clocks)          1,624         1,744
-core_clk spread, slow / fast (check)     0.567 / 0.305 0.425 / 0.250
-=======================================  ============  ============
+=======================================  ===============  ===============
+sign-off run (``make signoff``)          r07              r08
+=======================================  ===============  ===============
+setup, worst mode, slow                  +0.495 ns        +0.412 ns
+hold, worst mode and corner              +0.065 ns        +0.111 ns
+clock power (``clock_power_mw``)         21.1 mW          10.9 mW
+total power                              88.6 mW          78.1 mW
+clock-pin slew, typical                  106 ps           77 ps
+port-register skew                       0.279 ns         0.303 ns
+cell area                                682,840 um2      638,480 um2
+clock tree cells (check_clocks)          1,624            1,744
+core_clk spread, slow / fast (check)     0.567 / 0.305    0.425 / 0.250
+=======================================  ===============  ===============
 
 The clock power halved because the old tree was ``sg13g2_buf_16``
 throughout. The hold figure of r08 includes the ECO's scaled corner

@@ -78,9 +78,41 @@ that the stage was not reached, so the figure does not exist yet.
      - 0 (router and KLayout deck)
      - 682,840; SIGNOFF PASS
 
+   * - r08
+     - 2848d68
+     - clock tree built around the gates, whole sign-off from a clean clone
+     - +0.412 (extracted, worst mode)
+     - 0
+     - +0.111 (worst mode and corner)
+     - 0
+     - 0 (router and KLayout deck)
+     - 638,480; SIGNOFF PASS, clock check misses (0.425 ns slow)
+
+   * - r09
+     - 513e7c0
+     - tree stage to GDS in a build folder, three ECO variants
+     - +0.419 (extracted, worst mode)
+     - 0
+     - +0.110 (worst mode and corner)
+     - 0
+     - 0 (router)
+     - clock check misses (0.333 ns slow); 0.298 ns with the driver sizing
+
+   * - r10
+     - 821bbd3
+     - whole sign-off from a clean clone with ``--record``
+     - +0.433 (extracted, worst mode)
+     - 0
+     - +0.110 (worst mode and corner)
+     - 0
+     - 0 (router and KLayout deck)
+     - 634,733; SIGNOFF PASS and every project script passes
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
 sign-off run without a miss, and ``r07_clock_model.rst`` for the calibrated clock wire model and the first
-SIGNOFF PASS.
-The routed layout is ``routed.png``.
+SIGNOFF PASS. ``r08_clock_structure.rst`` covers the clock tree built around the gates,
+``r09_clock_eco.rst`` the clock groups after routing, and ``r10_closing.rst`` the closing run with its
+worst paths, hold cells and congestion.
+The routed layout ``routed.png`` is from run r10.

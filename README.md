@@ -10,47 +10,55 @@ AXI4-Lite register bank on a synchronous 57.5 MHz clock.
 
 ![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
-The design signs off. `make signoff` from a clean clone rebuilt it to GDS and
-ended in **SIGNOFF PASS** (run r07, commit 85f43c0): 30 checks passed, the
-record among them, and the lock, frozen, rebuilt and levels checks had
-nothing to judge there. The lock check passes on this checkout. The project's
-own clock check misses its skew target of 0.3 ns for core_clk (0.567 ns at
-the slow corner, 0.305 ns at the fast one), which stands in
-`signoff/pending`, so the make target still exits non-zero.
+The design is signed off by run r10 (commit 821bbd3): one `make signoff`
+from a clean clone rebuilt it to GDS, ended in **SIGNOFF PASS** with the
+`die_area_um2` goal judged, and the project's three scripts passed after it
+(`scan-sim`, `check-clocks`, `check-targets`). `signoff/pending` is empty.
+The lock and the frozen, rebuilt and levels checks had nothing to judge in
+the clean clone; the lock check passes on this checkout.
 
 The RTL is frozen as of commit 6f2baab. Later RTL changes need a reason from a
-report, a review or a failing test, recorded in `runs/`. The outline that 48%
-utilization gives from the measured synthesis area is a die of
-2106.24 x 1689.66 um (core 2086.08 x 1666.98 um, 1.25:1, long edge at the
-bottom), `die_area_um2` 3,558,829 (run r04).
+report, a review or a failing test, recorded in `runs/`. The outline was fixed
+at RTL freeze and is stated in the floorplan: die 2106.24 x 1689.66 um (core
+2086.08 x 1666.98 um, 1.25:1, long edge at the bottom), `die_area_um2`
+3,558,829. The frozen netlist fills it to 48.5% at the floorplan.
 
 ## Targets and results
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`) | bench workload, 588c6bc |
-| no request stall on the sustained workload | 0 cycles | bench workload, 588c6bc |
-| latency at most 13 cycles with the result port ready | 12 | bench workload, 588c6bc |
-| no load stall at one tile every 288 cycles | 0 cycles | bench workload, 588c6bc |
+| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`) | r10, 821bbd3 |
+| no request stall on the sustained workload | 0 cycles | r10, 821bbd3 |
+| latency at most 13 cycles with the result port ready | 12 | r10, 821bbd3 |
+| no load stall at one tile every 288 cycles | 0 cycles | r10, 821bbd3 |
 | about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits | r01, 0d4d038 |
-| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5% at floorplan, core 2089.44 x 1670.76 um | r02, 0d4d038 |
-| placed setup within 5% of 8.695 ns (trial) | WNS +0.392 ns, slow corner, ideal clocks | r02, 0d4d038 |
-| setup at the slow corner with OCV, both domains | +0.495 ns, extracted, worst mode | r07, e086dc5 |
-| hold at the slow and fast corners | +0.065 ns, worst mode and corner | r07, e086dc5 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r07 |
-| static IR drop at most 3% per rail | 0.163% (VDD), 0.137% (VSS) at 88.6 mW | r07 |
-| DRC and LVS clean | 0 markers, LVS passes | r07 |
-| clock-pin slew, capacitance, fanout | 106 ps (150), no pin over | r07 |
-| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r07 database, `make scan-sim` |
+| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | r10, 821bbd3 |
+| setup at the slow corner with OCV, both domains | +0.433 ns, extracted, worst mode | r10, 821bbd3 |
+| hold at the slow and fast corners | +0.110 ns, worst mode and corner | r10, 821bbd3 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r10, 821bbd3 |
+| static IR drop at most 3% per rail | 0.126% (VDD), 0.131% (VSS) at 78.0 mW | r10, 821bbd3 |
+| DRC and LVS clean | 0 markers, LVS passes | r10, 821bbd3 |
+| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | r10, 821bbd3 |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r10, `make scan-sim` |
+| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins) | 0.298 ns slow, 0.204 ns fast | r10, `make check-clocks` |
 
 Coverage by the bench is 100% of lines and branches, and the mutant bars are
 met. The project's clock check (`make check-clocks`, on the extracted final
-database of r07) meets the core_clk to aclk offset target of 0.2 ns (-0.037
-and -0.085 ns) and the plan's macro lead of 0.3 to 0.7 ns (0.41 to 0.44 ns),
-and misses its skew target as above. The post-route ECO stage
-(`flow/eco.tcl`) repairs hold and capacitance against extracted parasitics
-and buffers far clock leaves. The review findings and where each is covered
-are in `doc/design_review.rst`.
+database of r10) also meets the core_clk to aclk offset target of 0.2 ns
+(0.007 and -0.052 ns) and the plan's macro lead of 0.3 to 0.7 ns (0.57 to
+0.60 ns). The core_clk spread meets its target by 2 ps at the slow corner,
+which leaves no margin for a change to the design or the flow. Each clock
+gate drives a compact group of registers at one depth under a shared trunk
+(`flow/cts.tcl`), and the post-route ECO (`flow/eco.tcl`) sizes the gate
+drivers of groups that routing moved, repairs hold with 0.11 ns of aim and
+capacitance against extracted parasitics with sign-off's corner spread. The
+review findings and where each is covered are in `doc/design_review.rst`.
+
+Known weaknesses: the worst setup paths in `func` run from `res_ready` to the
+clock-gate enables of the result queue, whose gates are clocked 0.8 ns before
+the registers; the timing models count the SDC's `sg13g2_buf_4` input driving
+cell into every input arc; the scan-enable to clock-gate paths are timed only
+in the flow's own constraints, not in the sign-off modes.
 
 ## Documents
 
@@ -90,6 +98,8 @@ installs what it needs and calls it.
 | `eco`, `final`, `gds` | post-route ECO, final database with fill, GDS |
 | `views` | hand-off views in `build/views` (LEF, Liberty, netlist, SPEF, SDC, pin order, GDS) |
 | `signoff` | the whole sign-off run, then `scan-sim`, `check-clocks`, `check-targets`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
+| `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
 | `check-floorplan`, `early` | floorplan and scan targets, early sign-off |
 | `bench`, `xcheck`, `vectors` | bench runs, four-state check, vector generation |
 | `ci` | the test command |
