@@ -40,6 +40,8 @@ clock tree buffers and inverters         1,624             1,576
 clock power (``clock_power_mw``)         21.1 mW           10.8 mW
 clock-pin slew, typical                  106 ps            66 ps
 port-register skew                       0.279 ns          0.200 ns
+setup, worst mode, slow (sign-off)       +0.495 ns         +0.433 ns
+hold, worst mode and corner (sign-off)   +0.065 ns         +0.110 ns
 =======================================  ================  ================
 
 The slow-corner spread meets the 0.3 ns target by 2 ps. The latest registers
