@@ -130,5 +130,8 @@ mouth of the bank 3 channel (95% and 92%).
 Not run
 -------
 
-``make views`` and ``make ci`` were not run on r10. The bench, coverage,
-mutants and gate-level simulation ran inside sign-off.
+``make views`` ran on the r10 build afterwards and wrote the LEF, the pin
+order, Liberty at both corners, netlist, SPEF, SDC and GDS; the views were
+not read back. ``.ci/run`` passed in a fresh clone of commit b2cfb0a with an
+empty HOME (about 320 s). The bench, coverage, mutants and gate-level
+simulation ran inside sign-off.
