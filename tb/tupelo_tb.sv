@@ -1,14 +1,15 @@
 module tupelo_tb;
 
-  localparam int MAX_ROWS      = 4096;
-  localparam int MAX_SEGMENTS  = 48;
-  localparam int MAX_TILES     = 16;
+  localparam int MAX_ROWS      = 20480;
+  localparam int MAX_SEGMENTS  = 80;
+  localparam int MAX_TILES     = 96;               // in tiles.hex and in one run
+  localparam int TILE_TABLE    = 'h200;            // tile numbers of a run of more than 15 tiles
   localparam int CREDITS       = 13;
   localparam int LATENCY_LIMIT = 13;
   localparam int BUILD_CYCLES  = 26;
   localparam int DRAIN_CYCLES  = 3;
   localparam int ERROR_LIMIT   = 20;
-  localparam int WATCHDOG      = 20000;            // core cycles in one run
+  localparam int WATCHDOG      = 20000;            // core cycles in one run, the workload aside
   localparam int AXI_TIMEOUT   = 40;               // aclk cycles
 
   localparam logic [7:0] LOD_BIAS           = 8'h00;
@@ -116,7 +117,7 @@ module tupelo_tb;
   logic [152:0] rows [0:MAX_ROWS-1];
   logic [45:0]  alternatives [0:MAX_ROWS-1];
   logic [127:0] quads [0:MAX_TILES*256-1];
-  logic [31:0]  parameters [0:255];
+  logic [31:0]  parameters [0:1023];
 
   int tile_count = 0;
   int tile_number [MAX_TILES];
@@ -162,6 +163,7 @@ module tupelo_tb;
   logic [1:0]   s_rresp = '0;
   logic [31:0]  s_rdata = '0;
   int           req_row_offered = 0;
+  int           watchdog = WATCHDOG;
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
@@ -578,7 +580,7 @@ module tupelo_tb;
     account_edge();
     drive_load(entering_reset);
     drive_request(entering_reset);
-    if (cycle > WATCHDOG)
+    if (cycle > watchdog)
       abort_run("watchdog expired");
     if (errors >= ERROR_LIMIT)
       abort_run("too many errors");
@@ -754,8 +756,10 @@ module tupelo_tb;
     if (int'(parameters['h12]) != tupelo_pkg::WEIGHT_BITS)
       abort_run($sformatf("the vectors are for WEIGHT_BITS %0d and the package has %0d; rerun model/gen_cases.py",
                           parameters['h12], tupelo_pkg::WEIGHT_BITS));
+    if (tile_count > MAX_TILES)
+      abort_run($sformatf("test %s has %0d tiles, the bench holds %0d", test_name, tile_count, MAX_TILES));
     for (int i = 0; i < tile_count; i++)
-      tile_number[i] = int'(parameters[1 + i]);
+      tile_number[i] = int'(parameters[(tile_count > 15 ? TILE_TABLE : 1) + i]);
     for (int s = 0; s < segment_count; s++) begin
       logic [31:0] settings = parameters['h42 + 4 * s];
       logic [31:0] alternative = parameters['h43 + 4 * s];
@@ -792,9 +796,10 @@ module tupelo_tb;
     real rate;
     start_bench();
     start = cycle + 2;
-    for (int k = 0; k < 5; k++)
+    watchdog = start + 288 * (tile_count + 3);
+    for (int k = 0; k < tile_count; k++)
       queue_tile(k, start + 288 * k, 0);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < tile_count - 1; k++)
       follow[k] = k + 1;
     begin_segment(0);
 
@@ -802,12 +807,12 @@ module tupelo_tb;
     // walk the window from the build edge to three edges after it.
     wait_commits(1);
     window_start = commit_edge;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < tile_count - 1; k++) begin
       wait_tiles_loaded(k + 2);
-      mark_edge = built_edge + k;
+      mark_edge = built_edge + k % 4;
       wait_segments_done(k + 1);
     end
-    wait_segments_done(5);
+    wait_segments_done(tile_count);
 
     rate = 100.0 * real'(window_requests) / real'(last_request_edge - window_start);
     $display("FIGURE sample_rate_pct %0.2f", rate);
