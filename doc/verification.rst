@@ -39,19 +39,23 @@ differs, and ``tb/run_bench.sh`` runs it before every build.
 ===========================  =================================================================
 file                         contents, one hexadecimal word per line
 ===========================  =================================================================
-``tiles.hex``                nine tiles of 256 quads (128 bits, word k at [32k+31:32k])
+``tiles.hex``                73 tiles of 256 quads (128 bits, word k at [32k+31:32k])
 ``<run>.req.hex``            ``{expected result[45:0], request[106:0]}``, one row per request
 ``<run>.alt.hex``            the result under the settings after a change, for the runs that
                              change bias or clamp under traffic (``axi_reset``, ``axi_order``)
-``<run>.param.hex``          tiles in load order, the segment table and the weight bits
+``<run>.param.hex``          tiles in load order, the segment table and the weight bits; a run
+                             of more than 15 tiles keeps its tile numbers from word 0x200
 ===========================  =================================================================
 
 A run's rows fall into segments. A segment reads one tile with one bias and
 clamp setting, and its entry gives the first row, the row count, the tile,
 the settings and whether the tile changes after it. Tiles 0 to 4 are random,
-tiles 5 to 7 are the ramps of the decode walk, and tile 8 mixes 0, 1023 and
-random channel values. The bench sets the ``last`` bit itself, so one set of
-rows serves whatever edge a run chooses for the mark.
+tiles 5 to 7 are the ramps of the decode walk, tile 8 mixes 0, 1023 and
+random channel values, and tiles 9 to 72 are the random tiles of the
+workload. The workload tiles have their own seed and follow the others in
+the file, so the other runs keep their tiles and their vectors. The bench sets
+the ``last`` bit itself, so one set of rows serves whatever edge a run
+chooses for the mark.
 
 Testbench
 ---------
@@ -93,7 +97,8 @@ The bench's counts follow the register definitions of the interface
 specification, and a counter read is compared with the count up to the edge
 before the read address transfers. A write of bias or clamp at ``aclk`` edge
 W is taken to reach every request that transfers at an edge E >= W - 2. Each
-run has a watchdog of 20,000 core cycles.
+run has a watchdog of 20,000 core cycles. The workload instead gets 288 cycles
+for each of its tiles plus three more tile periods, about 19,300 cycles.
 
 SRAM model
 ----------
@@ -129,9 +134,10 @@ Test plan
      - checks
      - covers
    * - ``workload``
-     - five random tiles at one every 288 cycles, 256 back-to-back quads; a
-       random-warp request offered at every edge, ``res_ready`` high; the
-       ``last`` marks at Q + 26, 27, 28 and 29 of the next tile
+     - 64 random tiles at one every 288 cycles, 256 back-to-back quads; a
+       request offered at every edge, from the warp raster of the tile or
+       uniform random, ``res_ready`` high; the ``last`` marks at Q + 26, 27,
+       28 and 29 of the next tile in turn (see Workload run)
      - results; the four figures below, with the bench failing on a lost
        request cycle or a load stall
      - throughput and latency targets, the commit window (Tile tail), N1
@@ -220,6 +226,96 @@ Test plan
      - results and every check above under mixed traffic
      - interaction of the cases above
 
+Workload run
+~~~~~~~~~~~~
+
+The workload is the sustained case of the specification. It loads tiles 9 to
+72, 64 tiles in all, and tile k starts 288 cycles after tile k - 1 with 256
+back-to-back quads. From the first commit a request is offered at every edge
+and ``res_ready`` stays high. Let Q be the last quad of the next tile. The
+``last`` request of tile k is marked for edge Q + 26 + (k mod 4), so the mark
+walks the window of the Tile tail derivation in the specification, and each of
+the 63 commits hands over without a lost request cycle.
+
+Each tile has a segment of 300 rows with the default bias and clamp:
+
+* Rows 0 to 199 are the first 200 pixels of a random affine warp of the tile,
+  in the output raster order in which the transform block sends them.
+* Rows 200 to 299 are uniform random requests, drawn as in the other runs
+  (u and v anywhere in the tile, log2 scale uniform in [-2, 5.5], any
+  rotation, a stretch of up to 2).
+
+A tile is resident for 285 to 289 request cycles, so the mark ends every
+segment but the last at that row, and its last 11 to 15 rows are never sent.
+The run sends 12,800 raster requests and 5,646 uniform ones.
+
+The warp of each tile is drawn from the generator's seed as follows:
+
+* rotation angle a uniform in [0, 2 pi)
+* zoom s with log2 s uniform in [-1, +1] texels per pixel
+* stretch t of the x column with log2 t uniform in [0, 0.25]
+* the tile centre (16, 16) placed at output position (cx, cy), each uniform
+  in [48, 112) pixels
+
+The Jacobian terms are rounded to the request's signed 8.8 format::
+
+    dudx = t s cos a    dudy = -s sin a
+    dvdx = t s sin a    dvdy =  s cos a
+
+The raster covers the bounding box of the tile's image, x fastest and then y.
+Pixel (x, y) samples at its centre, with the rounded terms, so that the
+requests step by exactly the terms they carry::
+
+    u = 16 + dudx (x + 0.5 - cx) + dudy (y + 0.5 - cy)
+    v = 16 + dvdx (x + 0.5 - cx) + dvdy (y + 0.5 - cy)
+
+u and v are floored to 8 fraction bits, and pixels outside [0, 32) are not
+sent. Neighbouring pixels on a line therefore read neighbouring texels, at
+most 2.4 texels apart. The 64 warps cover 241 to 3,692 pixels of their tiles,
+and the generator stops if a warp covers fewer than 200. Before the clamp the
+level of detail lies between -1 and +1.25, so 31 of the tiles are sampled at
+level 0 with fraction 0 and the others blend levels 0 and 1.
+
+========================  =================================================================
+figure                    definition
+========================  =================================================================
+``sample_rate_pct``       accepted requests per edge from the first commit to the last
+                          request, in percent
+``stall_cycles``          edges with ``req_valid`` high, ``req_ready`` low, a tile resident
+                          and ``res_ready`` high
+``max_latency_cycles``    largest edge difference between a result and its request
+``load_stall_cycles``     edges with ``load_valid`` high and ``load_ready`` low
+``cycles``                core edges from time zero to the last request
+========================  =================================================================
+
+The figures below come from commit 1f92f10. The RTL column is
+``tb/run_bench.sh``. The netlist columns are the gate-level check of
+``signoff run signoff/tupelo_mip.toml --only design,bench,gatesim -j 4`` on
+the synthesised netlist and the final netlist of run r10, and every one of
+its four starts (three random, all ones) gave the same figures. Every result
+of the run matched the model on all three.
+
+========================  =====  ======  ======  ======
+figure                    limit  RTL     synth   final
+========================  =====  ======  ======  ======
+``sample_rate_pct``       100    100.00  100.00  100.00
+``stall_cycles``          0      0       0       0
+``max_latency_cycles``    13     12      12      12
+``load_stall_cycles``     0      0       0       0
+``cycles``                       18,738  18,738  18,738
+requests checked                 18,446  18,446  18,446
+========================  =====  ======  ======  ======
+
+Sign-off's power check takes its activity from this run, over the whole run.
+With ``signoff run signoff/tupelo_mip.toml --only power -j 4`` on the final
+database of run r10 it gives 93.35 mW over 163.1 us, of which the macros take
+48.4 mW. The five-tile workload gave 77.99 mW over 14.1 us on the same
+database. We expect most of the rise to come from the longer share of the run
+at full rate, since the load of the first tile and the drain at the end now
+take about 2% of the run instead of about 20%, but the two parts were not
+measured apart. The activity comes from a simulation without cell delays, so
+glitch power is not included.
+
 Decode walk values
 ~~~~~~~~~~~~~~~~~~
 
@@ -238,33 +334,23 @@ The walk of each tile runs after the next tile is built, so a write of the
 next tile into a live region shows as a wrong value, and a write at the same
 edge as a read shows in the SRAM model.
 
-Workload figures
-~~~~~~~~~~~~~~~~
-
-========================  =================================================================
-figure                    definition
-========================  =================================================================
-``sample_rate_pct``       accepted requests per edge from the first commit to the last
-                          request, in percent
-``stall_cycles``          edges with ``req_valid`` high, ``req_ready`` low, a tile resident
-                          and ``res_ready`` high
-``max_latency_cycles``    largest edge difference between a result and its request
-``load_stall_cycles``     edges with ``load_valid`` high and ``load_ready`` low
-========================  =================================================================
-
 Run lengths
 ~~~~~~~~~~~
 
-The twelve runs take about 0.5 s together on the RTL, built with Verilator 5.046 on
-two threads, against the specification's budget of 40 s for all runs. The
-build takes about 20 s. The random run draws its traffic from its own
+The twelve runs take about 0.7 s together on the RTL with ``tb/run_bench.sh``
+(Verilator 5.046, two threads), of which the workload takes 0.15 s, against
+the specification's budget of 40 s for all runs. Sign-off's bench check
+measured 0.56 s for all of them. The build takes about 20 s. On the r10
+netlists one start of the workload takes about 0.4 s (synthesised) and 0.45
+to 0.65 s (final), timed by rerunning the command files that the gate-level
+check leaves beside its logs. The random run draws its traffic from its own
 xorshift sequence, not from ``$urandom``, so a netlist simulation that reseeds
 ``$urandom`` sees the same traffic.
 
 ==================  ========  ===========  ============
 run                 requests  core cycles  tiles loaded
 ==================  ========  ===========  ============
-``workload``        1,315     1,623        5
+``workload``        18,446    18,754       64
 ``decode``          2,730     3,847        3
 ``core_reset``      371       1,243        4, one cut by the reset
 ``axi_reset``       280       689          2
@@ -297,6 +383,9 @@ Limits of the bench
   edge under Verilator, so later mismatches of that run are not printed.
 * The X checks of the SRAM model act only in four-state simulators, because
   Verilator resolves X to 0 or 1.
+* A workload tile is resident for about 288 cycles, so its warp raster is
+  cut after 200 pixels, at the top of the tile's image. The rest of a
+  magnified tile is reached only by the uniform requests.
 
 Mutants
 -------
