@@ -1,5 +1,5 @@
 name,figure,value
-tupelo_mip,bench_cycles,1607
+tupelo_mip,bench_cycles,18738
 tupelo_mip,bench_load_stall_cycles,0
 tupelo_mip,bench_max_latency_cycles,12
 tupelo_mip,bench_sample_rate_pct,100
@@ -11,7 +11,7 @@ tupelo_mip,excepted_endpoints,0
 tupelo_mip,exceptions,4
 tupelo_mip,hold_slack_ns,0.109834
 tupelo_mip,period_ns,8.695
-tupelo_mip,power_mw,77.9874
+tupelo_mip,power_mw,93.3467
 tupelo_mip,setup_slack_ns,0.433441
 tupelo_mip,synth_cells,38822
 tupelo_mip,timed_endpoints,28508
