@@ -133,16 +133,30 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_8_gds.log
 
 # HAND-OFF VIEWS
-# Abstract, pin order, timing models at the slow and fast corners, netlist, parasitics and the constraints.
+# The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
+# stand-alone SDC of each mode. Sign-off times the slow corner with 12% more capacitance than the kit's nominal
+# extraction and the fast corner with 12% less, so the views scale the flow's SPEF alike. Each openroad session loads
+# one corner.
 VIEWS := build/views
 views: $(RESULTS)/final.gds
-	mkdir -p $(VIEWS)
-	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
-	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/checks
 	cp $(RESULTS)/final.gds $(VIEWS)/tupelo_mip.gds
 	cp $(RESULTS)/final.v $(VIEWS)/tupelo_mip.v
 	cp $(RESULTS)/final.spef $(VIEWS)/tupelo_mip.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc $(VIEWS)/
+	grep -qx '\*C_UNIT 1 PF' $(VIEWS)/tupelo_mip.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(VIEWS)/tupelo_mip.spef > $(VIEWS)/tupelo_mip_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(VIEWS)/tupelo_mip.spef > $(VIEWS)/tupelo_mip_fast.spef
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/clock_arrivals.tcl 2>&1 \
+	      | tee $(LOGS)/views_arrivals_$${mode}_$$corner.log; \
+	  done; \
+	done
+	python3 flow/standalone_sdc.py $(VIEWS) 2>&1 | tee $(LOGS)/views_sdc.log
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	done
 
 final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
