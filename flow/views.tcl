@@ -1,7 +1,9 @@
 source flow/common.tcl
+source flow/view_corners.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
-set_thread_count 8
+set_thread_count 4
+read_corner_libraries $corner
 read_db $::env(RESULTS_DIR)/final.odb
 
 # ABSTRACT
@@ -18,7 +20,7 @@ if {$corner eq "slow"} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-    if {$y == [$die yMin] || [$box yMin] == [$die yMin]} {
+    if {[$box yMin] == [$die yMin]} {
       lappend rows [list bottom $x $x $y $layer [$bterm getName]]
     } elseif {[$box xMin] == [$die xMin]} {
       lappend rows [list left $y $x $y $layer [$bterm getName]]
@@ -42,14 +44,11 @@ if {$corner eq "slow"} {
 }
 
 # TIMING MODEL
-# One corner a session, because with several loaded the fast model takes the slow clock-to-output delays.
-set libraries {slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
-lassign [dict get $libraries $corner] cells macro
-define_corners $corner
-read_liberty -corner $corner $platform_dir/lib/$cells.lib
-read_liberty -corner $corner $sram_lib_dir/${sram_master}_$macro.lib
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_spef -corner $corner $::env(RESULTS_DIR)/final.spef
+# The model is written under clocks and mode alone. A driving cell would add its delay to every input arc and to the
+# clock insertion, and the chip counts its own drivers again. The timer sets port delays, loads and derates aside
+# while it writes the model, and no clock uncertainty enters its arcs. Each session loads one corner, because with
+# several the fast model takes the slow clock-to-output delays.
+read_sdc $views/tupelo_mip_model.sdc
+read_spef [corner_spef $views $corner]
 write_timing_model -library_name tupelo_mip_$corner $views/tupelo_mip_$corner.lib
 puts "view_written tupelo_mip_$corner.lib"
