@@ -134,10 +134,12 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
-# stand-alone SDC of each mode. Sign-off times the slow corner with 12% more capacitance than the kit's nominal
-# extraction and the fast corner with 12% less, so the views scale the flow's SPEF alike. Each openroad session loads
-# one corner.
+# stand-alone SDC of each mode, then the check of the models. Sign-off times the slow
+# corner with 12% more capacitance than the kit's nominal extraction and the fast corner with 12% less, so the views
+# scale the flow's SPEF alike. Each openroad session loads one corner.
 VIEWS := build/views
+STA := sta -no_init -no_splash -exit
+.PHONY: check-models
 views: $(RESULTS)/final.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/checks
@@ -157,6 +159,20 @@ views: $(RESULTS)/final.gds
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
+	status=0; \
+	for check in check-models; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Each port's figures from the final database and from the model inside a wrapper, at each corner.
+# MODEL_SLOW or MODEL_FAST names another Liberty file to check in place of a corner's model.
+check-models:
+	for corner in slow fast; do \
+	  PROBE_VIEW=block PROBE_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) tests/views/port_figures.tcl 2>&1 \
+	    | tee $(LOGS)/views_figures_block_$$corner.log; \
+	  PROBE_VIEW=model PROBE_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(STA) tests/views/port_figures.tcl 2>&1 \
+	    | tee $(LOGS)/views_figures_model_$$corner.log; \
+	done
+	python3 tests/views/check_models.py $(VIEWS) 2>&1 | tee $(VIEWS)/checks/check_models.txt
 
 final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
