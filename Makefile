@@ -134,12 +134,12 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
-# stand-alone SDC of each mode, then the check of the models. Sign-off times the slow
+# stand-alone SDC of each mode, then the checks of the models and the SDC. Sign-off times the slow
 # corner with 12% more capacitance than the kit's nominal extraction and the fast corner with 12% less, so the views
 # scale the flow's SPEF alike. Each openroad session loads one corner.
 VIEWS := build/views
 STA := sta -no_init -no_splash -exit
-.PHONY: check-models
+.PHONY: check-models check-sdc
 views: $(RESULTS)/final.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/checks
@@ -160,7 +160,7 @@ views: $(RESULTS)/final.gds
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
 	status=0; \
-	for check in check-models; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in check-models check-sdc; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Each port's figures from the final database and from the model inside a wrapper, at each corner.
@@ -173,6 +173,18 @@ check-models:
 	    | tee $(LOGS)/views_figures_model_$$corner.log; \
 	done
 	python3 tests/views/check_models.py $(VIEWS) 2>&1 | tee $(VIEWS)/checks/check_models.txt
+
+# Worst setup and hold slack of each mode at the slow and fast corners, with the sign-off and the stand-alone SDC.
+check-sdc:
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    for constraints in signoff standalone; do \
+	      SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SDC=$$constraints VIEWS_DIR=$(VIEWS) \
+	        $(OPENROAD) tests/views/worst_slack.tcl 2>&1 | tee $(LOGS)/views_slack_$${constraints}_$${mode}_$$corner.log; \
+	    done; \
+	  done; \
+	done
+	python3 tests/views/check_sdc.py $(VIEWS) 2>&1 | tee $(VIEWS)/checks/check_sdc.txt
 
 final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
