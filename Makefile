@@ -134,12 +134,12 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
-# stand-alone SDC of each mode, then the checks of the models and the SDC. Sign-off times the slow
+# stand-alone SDC of each mode, then the checks of the models, the SDC and the abstract. Sign-off times the slow
 # corner with 12% more capacitance than the kit's nominal extraction and the fast corner with 12% less, so the views
 # scale the flow's SPEF alike. Each openroad session loads one corner.
 VIEWS := build/views
 STA := sta -no_init -no_splash -exit
-.PHONY: check-models check-sdc
+.PHONY: check-models check-sdc check-lef
 views: $(RESULTS)/final.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/checks
@@ -160,7 +160,7 @@ views: $(RESULTS)/final.gds
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
 	status=0; \
-	for check in check-models check-sdc; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in check-models check-sdc check-lef; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Each port's figures from the final database and from the model inside a wrapper, at each corner.
@@ -185,6 +185,9 @@ check-sdc:
 	  done; \
 	done
 	python3 tests/views/check_sdc.py $(VIEWS) 2>&1 | tee $(VIEWS)/checks/check_sdc.txt
+
+check-lef:
+	VIEWS_DIR=$(VIEWS) $(OPENROAD) tests/views/check_lef.tcl 2>&1 | tee $(VIEWS)/checks/check_lef.txt
 
 final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
