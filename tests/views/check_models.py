@@ -68,7 +68,7 @@ for corner in ("slow", "fast"):
         print(f"{corner:<7} {label:<42} {block[worst][1]:>10.4f} {model[worst][1]:>10.4f} {difference:>8.2f}")
         beyond = [key for key in sorted(keys) if abs(model[key][1] - block[key][1]) * 1000 > TOLERANCE_PS]
         for key in beyond[:3]:
-            fail(f"{corner}: {key[1]} of {key[0]} is {model[key][1]:.4f} ns in the model and "
+            fail(f"{corner}: {key[1].replace('_', ' ')} of {key[0]} is {model[key][1]:.4f} ns in the model and "
                  f"{block[key][1]:.4f} ns in the block")
         if len(beyond) > 3:
             fail(f"{corner}: {len(beyond)} of {len(keys)} {kind.replace('_', ' ')} figures differ by more than {TOLERANCE_PS} ps")
