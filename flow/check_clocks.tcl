@@ -42,9 +42,24 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  # Sign-off times the slow corner with 12% more capacitance than the nominal extraction and the fast corner with
+  # 12% less, so each corner reads the SPEF with its capacitance unit scaled alike. At nominal capacitance the
+  # core_clk spread reads about 0.02 ns smaller at the slow corner.
   figure clock_parasitics $::env(CHECK_SPEF)
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(CHECK_SPEF)
+  set file [open $::env(CHECK_SPEF)]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      fail "$::env(CHECK_SPEF) has no capacitance unit of 1 PF to scale"
+    }
+    set corner_spef /tmp/check_clocks_[pid]_$corner.spef
+    set file [open $corner_spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $corner_spef
+    file delete $corner_spef
+    figure clock_parasitics_${corner}_capacitance_scale $scale
   }
 } else {
   # The flow stages' clock wire resistance, calibrated against the extraction
