@@ -158,6 +158,8 @@ views: $(RESULTS)/final.gds
 	python3 flow/standalone_sdc.py $(VIEWS) 2>&1 | tee $(LOGS)/views_sdc.log
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	  python3 flow/liberty_supply.py $(VIEWS)/checks/tupelo_mip_$${corner}_timer.lib $(VIEWS)/tupelo_mip.lef \
+	    $(VIEWS)/tupelo_mip_$$corner.lib; \
 	done
 	status=0; \
 	for check in check-models check-sdc check-lef; do $(MAKE) --no-print-directory $$check || status=1; done; \

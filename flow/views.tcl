@@ -47,8 +47,9 @@ if {$corner eq "slow"} {
 # The model is written under clocks and mode alone. A driving cell would add its delay to every input arc and to the
 # clock insertion, and the chip counts its own drivers again. The timer sets port delays, loads and derates aside
 # while it writes the model, and no clock uncertainty enters its arcs. Each session loads one corner, because with
-# several the fast model takes the slow clock-to-output delays.
+# several the fast model takes the slow clock-to-output delays. make views then gives the timer's model its supply
+# pins and the die area (flow/liberty_supply.py).
 read_sdc $views/tupelo_mip_model.sdc
 read_spef [corner_spef $views $corner]
-write_timing_model -library_name tupelo_mip_$corner $views/tupelo_mip_$corner.lib
-puts "view_written tupelo_mip_$corner.lib"
+write_timing_model -library_name tupelo_mip_$corner $views/checks/tupelo_mip_${corner}_timer.lib
+puts "model_written tupelo_mip_${corner}_timer.lib"
