@@ -134,12 +134,13 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
-# stand-alone SDC of each mode, then the checks of the models, the SDC and the abstract. Sign-off times the slow
-# corner with 12% more capacitance than the kit's nominal extraction and the fast corner with 12% less, so the views
-# scale the flow's SPEF alike. Each openroad session loads one corner.
+# stand-alone SDC of each mode, then the checks of the models, the SDC, the abstract and the Liberty readers.
+# Sign-off times the slow corner with 12% more capacitance than the kit's nominal extraction and the fast corner with
+# 12% less, so the views scale the flow's SPEF alike. Each openroad session loads one corner.
 VIEWS := build/views
 STA := sta -no_init -no_splash -exit
-.PHONY: check-models check-sdc check-lef
+VIEW_CHECKS := check-models check-sdc check-lef check-liberty
+.PHONY: $(VIEW_CHECKS)
 views: $(RESULTS)/final.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/checks
@@ -162,7 +163,7 @@ views: $(RESULTS)/final.gds
 	    $(VIEWS)/tupelo_mip_$$corner.lib; \
 	done
 	status=0; \
-	for check in check-models check-sdc check-lef; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(VIEW_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Each port's figures from the final database and from the model inside a wrapper, at each corner.
@@ -190,6 +191,10 @@ check-sdc:
 
 check-lef:
 	VIEWS_DIR=$(VIEWS) $(OPENROAD) tests/views/check_lef.tcl 2>&1 | tee $(VIEWS)/checks/check_lef.txt
+
+# Both models as OpenSTA and Yosys read them: no warning, the supplies as pg_pin groups and the die as the area.
+check-liberty:
+	python3 tests/views/check_liberty.py $(VIEWS) 2>&1 | tee $(VIEWS)/checks/check_liberty.txt
 
 final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
