@@ -134,12 +134,12 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb
 
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
-# stand-alone SDC of each mode, then the checks of the models, the SDC, the abstract and the Liberty readers.
-# Sign-off times the slow corner with 12% more capacitance than the kit's nominal extraction and the fast corner with
-# 12% less, so the views scale the flow's SPEF alike. Each openroad session loads one corner.
+# stand-alone SDC of each mode, then the checks of the models, the SDC, the abstract, the Liberty readers and the
+# access from a chip top. Sign-off times the slow corner with 12% more capacitance than the kit's nominal extraction
+# and the fast corner with 12% less, so the views scale the flow's SPEF alike. Each openroad session loads one corner.
 VIEWS := build/views
 STA := sta -no_init -no_splash -exit
-VIEW_CHECKS := check-models check-sdc check-lef check-liberty
+VIEW_CHECKS := check-models check-sdc check-lef check-liberty check-access
 .PHONY: $(VIEW_CHECKS)
 views: $(RESULTS)/final.gds
 	rm -rf $(VIEWS)
@@ -195,6 +195,11 @@ check-lef:
 # Both models as OpenSTA and Yosys read them: no warning, the supplies as pg_pin groups and the die as the area.
 check-liberty:
 	python3 tests/views/check_liberty.py $(VIEWS) 2>&1 | tee $(VIEWS)/checks/check_liberty.txt
+
+# The abstract and the slow model in a top of their own, with every signal pin routed to the top's edge and the
+# chip's TopMetal2 grid on the supply pins. ACCESS_LEF names another abstract to test in place of the view.
+check-access:
+	VIEWS_DIR=$(VIEWS) $(OPENROAD) tests/views/chip_access.tcl 2>&1 | tee $(VIEWS)/checks/check_access.txt
 
 final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
