@@ -212,6 +212,102 @@ proc balance_clock_groups {prefix} {
   puts "${prefix}_clock_drivers_resized $resized"
 }
 
+# LEAF TRIM
+# Sign-off's slow corner, with 12% more wire capacitance, spreads core_clk wider than the group balance above
+# judges, because the far trunk ends gain the most. Once the first round is routed and extracted, each leaf buffer
+# whose registers arrive more than 0.08 ns from the median register at the slow corner is sized one step toward it,
+# or else the gate driver ahead of it. A step is kept only where the timer, on the extracted wires, moves the
+# registers toward the median: a larger leaf slows a small driver by its input load, and a smaller leaf with one or
+# two registers speeds up its driver more than it slows itself.
+proc slow_mean {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set sum [expr {$sum + [dict get $arrival core_clk slow]}]
+  }
+  return [expr {$sum / [llength $pins] * 1e9}]
+}
+
+proc register_pins_below {inst arrivals} {
+  set pins {}
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+        continue
+      }
+      set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      if {[dict exists $arrivals $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc trim_clock_leaves {prefix} {
+  set block [ord::get_db_block]
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  lassign [::clock_arrival::measure core_clk] name arrivals means
+  set times {}
+  dict for {pin corners} $arrivals {
+    lappend times [expr {[dict get $corners slow] * 1e9}]
+  }
+  set times [lsort -real $times]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  puts [format "${prefix}_clock_registers %d earliest %.3f median %.3f latest %.3f" [llength $times] \
+          [lindex $times 0] $median [lindex $times end]]
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_(tap|leaf)_\d+$} [$inst getName]]} continue
+    set pins [register_pins_below $inst $arrivals]
+    if {![llength $pins]} continue
+    set mean [slow_mean $pins]
+    if {abs($mean - $median) > 0.08} {
+      lappend candidates [list $inst [expr {abs($mean - $median)}] [expr {$mean > $median ? 1 : -1}]]
+    }
+  }
+
+  set kept 0
+  set tried 0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate leaf offset step
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    set choices [list $leaf]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      lappend choices [$driver getInst]
+    }
+    foreach inst $choices {
+      set master [[$inst getMaster] getName]
+      set size [lsearch -exact $sizes $master]
+      set next [expr {$size + $step}]
+      if {$size < 0 || $next < 0 || $next >= [llength $sizes]} continue
+      set pins [register_pins_below $inst $arrivals]
+      set before [expr {abs([slow_mean $pins] - $median)}]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
+      set after [expr {abs([slow_mean $pins] - $median)}]
+      incr tried
+      if {$after < $before - 0.005} {
+        puts [format "${prefix}_clock_trim %s %s to %s, %.3f to %.3f ns from the median" [$inst getName] $master \
+                [lindex $sizes $next] $before $after]
+        incr kept
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  puts "${prefix}_clock_trim_candidates [llength $candidates]"
+  puts "${prefix}_clock_trim_tried $tried"
+  puts "${prefix}_clock_trim_kept $kept"
+}
+
 # CAPACITANCE
 # The slow corner carries sign-off's capacitance, so every driver above 95% of its Liberty limit is repaired, which
 # leaves room for the wires of the new cells. repair_design leaves the macro read-data nets alone, and several run
@@ -350,7 +446,8 @@ proc clear_touched_wires {before prefix} {
 # ROUNDS
 # Each round starts the incremental global route before its first edit, so that the router follows every new cell
 # and net; repairs against the extracted parasitics; legalizes; routes the touched nets; and extracts again. The
-# first round also buffers the far clock leaves. Hold is repaired to 0.11 ns, since a new cell's own wires are unknown
+# first round also buffers the far clock leaves and balances the clock groups, and the second sizes the leaf
+# buffers that are still far from the median. Hold is repaired to 0.11 ns, since a new cell's own wires are unknown
 # until it is routed, and routing the second round's cells alone took about 1 ps from a 0.1 ns margin. repair_design
 # is not used here: it counts the antenna diodes as fanout and splits such nets with the weakest buffer, whose wire
 # it cannot see yet. The second round repairs what the first round's new wires brought, now that they are extracted.
@@ -371,6 +468,8 @@ while {$round < 2} {
   if {$round == 1} {
     add_clock_leaves
     balance_clock_groups $prefix
+  } else {
+    trim_clock_leaves $prefix
   }
   repair_heavy_nets $limits $prefix
   repair_timing -hold -hold_margin 0.11 -setup_margin 0.1
