@@ -33,7 +33,7 @@ Findings
        first write of the next tile then lands at C + 7, after the last read
        at C + 6.
      - Bench run ``gapped`` with the collision-flagging SRAM model. Passes on
-       the RTL and the netlists in run r10.
+       the RTL and the netlists in run r11.
    * - R2
      - A request in each cycle, ``res_ready`` low for 40 cycles, then high.
        With 16 credits the queue fills. Afterwards one result leaves and one
@@ -44,7 +44,7 @@ Findings
        queue has the same depth. The cap was first set to 14 and is now 13
        (N2).
      - Bench run ``backpressure``. Passes on the RTL and the netlists in run
-       r10.
+       r11.
    * - R3
      - With the credit taken when a request leaves the two-entry port
        register, two requests can wait there while ``res_ready`` is low across
@@ -56,7 +56,7 @@ Findings
        ``req_ready`` is high only when the request can enter the square stage
        at the next edge. The port register now holds one entry.
      - Bench run ``commit_stall``. Passes on the RTL and the netlists in run
-       r10. No assertion on the port register.
+       r11. No assertion on the port register.
    * - R4
      - In ``shift`` the flip-flops that drive ``A_MEN``, ``A_ADDR``,
        ``B_MEN``, ``B_WEN`` and ``B_ADDR`` carry random data. With eight
@@ -66,7 +66,7 @@ Findings
      - medium
      - ``texel_sram`` holds both ``MEN`` inputs low while ``scan_en`` is high.
        In ``func``, ``scan_en`` is 0 by case analysis.
-     - ``make scan-sim`` on the final database of run r10. SCAN PASS, no
+     - ``make scan-sim`` on the final database of run r11. SCAN PASS, no
        ``MEN`` high in shift, 0 SRAM model errors.
    * - R5
      - With the macro clock 0.5 ns early, 5% derate on a tree of about 2.2 ns
@@ -79,7 +79,7 @@ Findings
      - The cells are placed in the channels beside the pins, and the channel
        width is sized for them. The cell-count comparison uses logic cells at
        synthesis with buffers and ties aside, as the sign-off size check does.
-     - Run r10. Hold +0.146 ns (slow) and +0.110 ns (fast) with 837 hold
+     - Run r11. Hold +0.148 ns (slow) and +0.110 ns (fast) with 839 hold
        cells, 356 of them at macro inputs. Size check 30,238 logic cells.
    * - R6
      - The smallest flip-flop of the kit is 49 um2, and 6,000 flip-flops take
@@ -103,7 +103,7 @@ Findings
        commits only once the resident tile's last request has transferred,
        and ``req_ready`` is low between that request and the commit.
      - Bench run ``last_early`` and the marks of ``workload``. Pass on the
-       RTL and the netlists in run r10.
+       RTL and the netlists in run r11.
    * - N2
      - Fourteen credits allow a 14-cycle latency with the result port ready
        throughout. ``res_ready`` is low until 13 results are queued, a 14th
@@ -116,10 +116,10 @@ Findings
        registered ``req_ready``. The reserve stage is withdrawn, because
        spending it would need a 14th credit.
      - Bench runs ``latency13`` and ``backpressure``. Pass on the RTL and the
-       netlists in run r10.
+       netlists in run r11.
 
 Every run named in the table has been made and passes. The sign-off run of
-r10 passed all twelve bench runs on the RTL, and on the synthesized and final
+r11 passed all twelve bench runs on the RTL, and on the synthesized and final
 netlists from three random initial states and from all ones. The SRAM model
 reported no collision in any of them.
 
@@ -129,10 +129,10 @@ through the eight chains (4,583 flip-flops, chains of 572 and 573), checked
 every flip-flop at every edge, and found no unknown after capture.
 
 Hold slack at sign-off is the worst of both modes, after the post-route ECO.
-The 837 hold cells are the ``sg13g2_dlygate4sd3_1`` instances counted in the
-final database of r10, every one of them inserted by hold repair. 356 of them
+The 839 hold cells are the ``sg13g2_dlygate4sd3_1`` instances counted in the
+final database of r11, every one of them inserted by hold repair. 356 of them
 stand in front of macro inputs (``B_DIN`` 228, ``A_ADDR`` 71, ``B_ADDR`` 57),
-against about 400 estimated. The other 481 sit on scan paths, at input ports
+against about 400 estimated. The other 483 sit on scan paths, at input ports
 and on register paths, which the estimate did not carry. In r07, with the
 older clock tree, there were 1,303. Of the 2,063 tie cells of r07, 2,056
 drive macro inputs. With all of these in place, the design routed with no

@@ -7,7 +7,8 @@ drives the tile-load and request streams and takes the results. The left edge
 carries the AXI4-Lite slave, the clocks, the resets and scan. The core is a
 1.25:1 rectangle of 2,086.08 x 1,666.98 um inside a die of 2,106.24 x
 1,689.66 um, fixed at RTL freeze from the measured synthesis area. Figures are
-from the whole sign-off run r10 unless a line says otherwise.
+from release 1.0, the whole sign-off run r11 at commit 4e4c8b3, and from
+the views that ``make views`` built from it, unless a line says otherwise.
 
 Clocks
 ------
@@ -26,22 +27,26 @@ rising edges of ``aclk`` coincide with rising edges of ``core_clk`` at the
 pins. The chip must balance the two clocks to the block's pins and state the
 skew that remains, which we then add to the paths between the domains.
 
-The insertion delays of the two clocks inside the block, measured from the
-extracted final database (run r10), are below. The timing models that
-``make views`` writes carry them.
+The insertion delays of the two clocks inside the block are below, from the
+clock pin to the register clock pins, under the conditions of the timing
+models (no driving cell on the clock pin, so an ideal edge). The macro clock
+pins are left out. The timing models carry the same delays.
 
-==========  ==========================  ==========================
-clock       slow corner, mean (spread)  fast corner, mean (spread)
-==========  ==========================  ==========================
-core_clk    2.37 ns (0.30 ns)           1.08 ns (0.20 ns)
-aclk        2.38 ns (0.02 ns)           1.02 ns (0.01 ns)
-==========  ==========================  ==========================
+==========  ===============================  ===============================
+clock       slow corner, mean (first, last)  fast corner, mean (first, last)
+==========  ===============================  ===============================
+core_clk    2.153 ns (2.034, 2.321)          0.967 ns (0.918, 1.088)
+aclk        2.352 ns (2.347, 2.363)          0.999 ns (0.997, 1.003)
+==========  ===============================  ===============================
+
+Sign-off drives the clock pins with ``sg13g2_buf_4``, which adds about
+0.27 ns at the slow corner and 0.08 ns at the fast one (means of 2.427 and
+1.048 ns for ``core_clk``). The chip's clock driver takes its place.
 
 The sixteen macro clock pins are on a branch of ``core_clk`` that is planned
-to arrive about 0.5 ns ahead of the register tree (0.57 to 0.60 ns in r10).
-This is internal to the block and does not change the clock at the pin.
-
-In ``shift`` both clocks run at 25 MHz.
+to arrive about 0.5 ns ahead of the register tree (0.53 to 0.56 ns at the slow
+corner). This is internal to the block and does not change the clock at the
+pin. In ``shift`` both clocks run at 25 MHz.
 
 Resets
 ------
@@ -71,6 +76,17 @@ specification (Clocks and resets) and in the interface specification (Ordering
 cases). With ``test_mode`` high the reset ports bypass their registers and reset
 the domains directly for the chip's scan tests.
 
+AXI4-Lite
+---------
+
+The register bank is an AXI4-Lite slave on ``aclk`` that takes one write and
+one read at a time, answers every access with OKAY and reads back the register
+map of the interface specification (Registers). The handshakes, the edge at
+which a write takes effect and the edge at which read data is sampled are given
+there (AXI4-Lite slave). Byte address bits 1 and 0 are ignored, and only
+``axi_wstrb[0]`` and write data bits 7 to 0 are used, since the widest field
+has eight bits.
+
 Pins
 ----
 
@@ -85,13 +101,18 @@ left      AXI4-Lite (``axi_*``)                                       98
 ========  ==========================================================  ====
 
 The bottom pins follow the order of the abutting transform block, left to
-right, as given in the interface specification (Ports). The bottom edge carries
-no other pin, and the 3.5 ns input and output delays of the streams assume the
-abutment. The left pins sit in the lower part of the left edge, below the left
-macro column. Their order is set by the floorplan script and is given in the
-pin-order file. Bottom pins are on Metal2 and left pins on Metal3. The
-AXI4-Lite ports are budgeted at 8.7 ns in and out, since the fabric master is
-across the die.
+right, as given in the interface specification (Ports): load, then request,
+then result, each bus LSB first with its valid and ready after the data. The
+bottom edge carries no other pin, and the 3.5 ns input and output delays of the
+streams assume the abutment. The left pins sit in the lower part of the left
+edge, below the left macro column, and their order is set by the floorplan
+script. Bottom pins are on Metal2 and left pins on Metal3. The AXI4-Lite ports
+are budgeted at 8.7 ns in and out, since the fabric master is across the die.
+
+The pin-order file (``tupelo_mip_pins.csv``) gives, for every signal pin, its
+edge, its place along the edge counted from the lower end, its layer and its
+centre in um. It is written from the final database, and the abstract check
+holds both the file and the LEF to it and to the order above.
 
 Supply
 ------
@@ -110,13 +131,26 @@ The first ``VDD`` strap lies 50 um above the bottom edge of the die, and the
 strap to every TopMetal1 strap of its net that it crosses.
 
 These crossings are the sources at which the block's static IR drop is judged,
-459 on ``VDD`` and 448 on ``VSS`` in run r10, each on the centre line of a
-TopMetal1 strap. ``make power-sources`` finds the TopMetal1 straps in the final
-database and writes the crossings into the sign-off configuration
+459 on ``VDD`` and 448 on ``VSS``, each on the centre line of a TopMetal1
+strap. ``make power-sources`` finds the TopMetal1 straps in the final database
+and writes the crossings into the sign-off configuration
 (``signoff/tupelo_mip.toml``). The pitch and the offset are set at the top of
 ``flow/power_sources.tcl``, and the target must be run again when they or the
 block's straps change. A chip grid that is coarser than this one needs the
 block's IR-drop figure redone.
+
+Power
+~~~~~
+
+The block draws 93.4 mW at 1.2 V, at the typical corner (1.20 V, 25 C), in
+functional mode. The figure is the sign-off power check on the final netlist
+with its extracted parasitics, with the activity of the bench's sustained
+workload at 115 MHz and 57.5 MHz: 64 tiles, one every 288 cycles, a request
+at every edge with the result port ready, half of them from the raster of a
+random affine warp of the tile and the rest uniform random (the verification
+notes, Workload run). The macros take 48.4 mW and the clock trees
+11.7 mW. The activity comes from a simulation without cell delays, so
+glitch power is not included. Leakage is 0.011 mW at the typical corner.
 
 IR-drop share
 ~~~~~~~~~~~~~
@@ -136,9 +170,8 @@ chip grid, from the pads to the crossings   1%      12 mV
 
 The block's sign-off check holds it to the specification's 3% from the
 crossings, with the sources above. A block figure between 2% and 3% passes that
-check but leaves less than 1% to the chip, and it will be reported here. The
-block draws 78.0 mW at 1.2 V on the sustained workload at the typical
-corner, about 65 mA per rail, and its own drop is 0.13% (run r10).
+check but leaves less than 1% to the chip, and it will be reported here. At the
+power above, about 78 mA per rail, the block's own drop is 0.140% on ``VDD`` and 0.145% on ``VSS``.
 
 Scan
 ----
@@ -151,9 +184,10 @@ chain changes clock domain only through a lockup latch. Each chain holds 572 to
 574 flip-flops (4,583 over eight). The macros are disabled while
 ``scan_en`` is high, and shifting does not touch their contents.
 
-The chains are stitched by location after global placement. Until then
-``scan_out`` is tied low. The block is timed in two modes, functional and scan
-shift. The ATPG patterns are the chip's.
+The chains are stitched by location after global placement. The block is timed
+in two modes, functional and scan shift. The ATPG patterns are the chip's, and
+no ATPG was run here. ``make scan-sim`` shifts a pattern through every chain of
+the final netlist.
 
 Memory test
 -----------
@@ -167,37 +201,200 @@ the architecture.
 Hand-off views
 --------------
 
-``make views`` builds the views from a checkout into ``build/views``, and none
-of them is committed.
+``make views`` builds the views from the final database into ``build/views``
+and then checks them. None of them is committed. When the flow results are
+current it reruns no flow stage, and it takes about five minutes.
 
-===================  ================================================  ==============================
-view                 content                                           file
-===================  ================================================  ==============================
-GDS                  routed layout with fill                           ``tupelo_mip.gds``
-LEF                  outline, pins, TopMetal1 supply pins,             ``tupelo_mip.lef``
-                     obstructions
-Liberty              block timing at the slow and fast corners         ``tupelo_mip_slow.lib``,
-                                                                       ``tupelo_mip_fast.lib``
-netlist              final Verilog with scan stitched                  ``tupelo_mip.v``
-SPEF                 extracted parasitics of the final netlist         ``tupelo_mip.spef``
-SDC                  constraints of the ``func`` and ``shift`` modes   ``func.sdc``, ``shift.sdc``,
-                                                                       ``ports.sdc``
-pin-order file       edge, order, layer and place of each pin          ``tupelo_mip_pins.csv``
-specification        Tupelo-MIP specification, Tupelo-MIP interface,   ``doc/``
-                     these notes
-model                bit-exact reference model                         ``model/``
-===================  ================================================  ==============================
+=================  ================================================  ===========================
+view               content                                           file
+=================  ================================================  ===========================
+GDS                routed layout with fill                           ``tupelo_mip.gds``
+LEF                outline, signal pins, TopMetal1 supply pins,      ``tupelo_mip.lef``
+                   obstructions
+pin-order file     edge, order, layer and place of each signal pin   ``tupelo_mip_pins.csv``
+Liberty            block timing at the slow and fast corners, with   ``tupelo_mip_slow.lib``,
+                   ``VDD`` and ``VSS`` as supply pins                ``tupelo_mip_fast.lib``
+netlist            final Verilog with scan stitched                  ``tupelo_mip.v``
+SPEF               extracted parasitics at nominal capacitance,      ``tupelo_mip.spef``,
+                   and scaled by 1.12 (slow) and 0.88 (fast)         ``tupelo_mip_slow.spef``,
+                                                                     ``tupelo_mip_fast.spef``
+SDC                stand-alone constraints of the two modes          ``tupelo_mip_func.sdc``,
+                                                                     ``tupelo_mip_shift.sdc``
+model conditions   clocks and mode under which the models are made   ``tupelo_mip_model.sdc``
+specification      Tupelo-MIP specification, Tupelo-MIP interface,   ``doc/``
+                   these notes
+model              bit-exact reference model                         ``model/``
+=================  ================================================  ===========================
 
-Each timing model is written in an OpenROAD session with only its own corner
-loaded, since with both loaded the fast model would take the slow
-clock-to-output delays. The models are written with the block's own SDC, whose
-``sg13g2_buf_4`` driving cell on the inputs is counted into every input arc,
-including the clocks'. The macro timing inside them comes from the kit's
-Liberty for the macro. At the fast corner the kit's standard cells are
-characterized at 1.32 V and -40 C and the macro at 1.32 V and -55 C, the
-nearest view it provides.
+The steps are these:
 
-The SDC files reference their port delays to the mean clock arrival at the
-registers, through Tcl procedures that the installed ``signoff``
-command provides (``ports.sdc`` sources them), so they need that command at
-the chip level or the arrival written in as a number.
+* The GDS, netlist and SPEF are copied from the final results. The two corner
+  SPEFs differ from the nominal one only in their capacitance unit, because
+  sign-off times the slow corner with 12% more capacitance and the fast corner
+  with 12% less.
+* One OpenROAD session for each mode and corner (slow, typical, fast) reads the
+  sign-off SDC and writes the clock arrival at every register.
+* The two stand-alone SDCs and the model conditions are written from the
+  sign-off SDCs and those arrivals.
+* One session for each corner writes that corner's Liberty model, and a short
+  script turns its supply pins into ``pg_pin`` groups and sets its area. The
+  slow session also writes the LEF and the pin-order file.
+* Five checks follow, and ``make views`` fails if any of them fails. Their
+  records are in ``build/views/checks``.
+
+============  ===============================================================
+check         what it holds
+============  ===============================================================
+models        every port's setup, hold and clock-to-output figure in each
+              model against the final database at that corner, within 2 ps
+sdc           worst setup and hold slack of each mode at the slow and fast
+              corners, stand-alone SDC against sign-off SDC, within 2 ps
+lef           die size, pin edges, layers and order against the pin-order
+              file and the specification, obstructions over the macros and
+              rows on Metal1 to Metal5, supply pins on the TopMetal1 straps
+liberty       OpenSTA and Yosys read both models without a warning, the
+              supplies are ``pg_pin`` groups, the area is the die's
+access        a test top routes every signal pin and joins every supply strap
+============  ===============================================================
+
+Each check was seen to fail on a bad input (runs/r11_release.rst).
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written by OpenROAD from the final database, with one corner
+loaded in each session, because with both loaded the fast model takes the slow
+clock-to-output delays. They are made under these conditions:
+
+* ``core_clk`` at 8.695 ns and ``aclk`` at 17.39 ns, propagated through the
+  block's trees, in functional mode (``scan_en`` and ``test_mode`` at 0).
+* No driving cell and no load on any port, so the input transitions are ideal
+  and no arc carries a driver of the chip.
+* No OCV derate and no clock uncertainty. The chip must apply its own derates
+  and uncertainty to the model's arcs.
+
+Each input has a setup and a hold arc to its clock, and each output a
+clock-to-output table in load. The clock insertion is given as clock-tree
+paths. The unused inputs have no arc (``load_data`` bits 30, 31, 62, 63, 94,
+95, 126 and 127, ``axi_awaddr`` and ``axi_araddr`` bits 1 and 0,
+``axi_wdata`` bits 31 to 8, ``axi_wstrb`` bits 3 to 1), and neither have the
+constant ``axi_bresp`` and ``axi_rresp``. The models of the macros inside them
+are the kit's. At the fast corner the kit's standard cells are characterized
+at 1.32 V and -40 C and the macro at 1.32 V and -55 C, the nearest view it
+provides.
+
+The models declare ``VDD`` and ``VSS`` as ``pg_pin`` groups
+(``primary_power``, ``primary_ground``) with a voltage map at the corner's
+supply, 1.08 V in the slow model and 1.32 V in the fast one. The signal pins
+carry no related supply pins, because the block has one supply and one
+ground. The cell area is the die area, 3,558,829.478 um2.
+
+The model check compares, for every port, the model's figure with the same
+figure on the final database under the same boundary: the model conditions,
+with each port at 0 ns against the ideal edge of its clock. The paths that the
+table names are the ones a chip team looks at first.
+
+==========================================  =========  =========
+figure of the final database                slow (ns)  fast (ns)
+==========================================  =========  =========
+``req_data[0]`` setup time, ``core_clk``    -0.991     -0.508
+``load_data[0]`` setup time, ``core_clk``   -0.629     -0.420
+``axi_wdata[0]`` setup time, ``aclk``       -0.913     -0.427
+``req_data[0]`` hold time, ``core_clk``     1.101      0.545
+``res_data[0]`` clock to output             2.650      1.159
+``res_valid`` clock to output               2.890      1.258
+``axi_rdata[0]`` clock to output            2.908      1.216
+``axi_rvalid`` clock to output              2.847      1.196
+==========================================  =========  =========
+
+The figures count from the clock edge at the pin. A negative setup time means
+that the input may change that much after the edge, and the hold time is how
+long after the edge it must stay. Over all 266 setup and hold arcs and 94
+outputs the model differs from the block by 0.23 ps at most (an output),
+against the check's 2 ps. The fast model is at least 1.4 ns faster than the
+slow one at every output.
+
+Note that the clock-to-output arcs hold the late delay only, which the chip's
+hold checks will also use. On the final database the early delay is up to
+27 ps shorter than the late one at the fast corner on the functional outputs
+(``req_ready``) and up to 66 ps on ``scan_out``, and 78 and 183 ps at the slow
+corner, taken over both edges. The chip must keep that much hold margin on
+paths from the block's outputs, or time them on the netlist and SPEF.
+
+Constraints
+~~~~~~~~~~~
+
+The block is signed off with ``constraints/func.sdc`` and
+``constraints/shift.sdc``. Their port budgets count from the mean clock
+arrival at the block's registers, macros left out. They get that arrival from
+the Tcl procedures of the installed ``signoff`` command, which at each corner
+picks the register nearest the mean. The chip's tools cannot read them alone.
+
+The stand-alone SDCs in ``build/views`` need no such procedures and hold only
+plain SDC commands:
+
+* the clocks, propagated, with their uncertainties
+* the mode's case analysis
+* the 5% early and late derates on cells and nets
+* ``sg13g2_buf_4`` driving every input, the clocks included, and 10 fF on
+  every signal port, as sign-off sets them
+* the port budgets as ``set_input_delay`` and ``set_output_delay`` with a
+  ``-reference_pin``
+
+For each clock, the reference pin is the register whose arrival stays nearest
+the mean over the slow, typical and fast corners, and the same register is
+chosen in both modes.
+
+==========  ==================================================  =======================  ======================
+clock       reference pin                                       off the mean (s, t, f)   mean (s, t, f)
+==========  ==================================================  =======================  ======================
+core_clk    ``u_pyramid.g_level[2].g_line[0].entry[26]$_DFF_    +0.17, -0.15, -0.84 ps   2.427, 1.538, 1.048 ns
+            PN0_/CLK``
+aclk        ``u_regs.axi_rdata[6]$_DFFE_PN0P_/CLK``             +0.45, 0.00, -0.23 ps    2.398, 1.498, 1.014 ns
+==========  ==================================================  =======================  ======================
+
+The means are those of the sign-off conditions, with the ``sg13g2_buf_4``
+driver on the clock pin.
+
+A budget therefore counts from the clock edge as it reaches the block's
+registers, not from the edge at the pin, and the chip must add the block's
+insertion delay to its own view of the port paths. The pin names are the
+block's own and need the block's instance path at the chip level. On the final
+database, with the corner SPEFs, the stand-alone SDCs give the worst setup and
+hold slack of the sign-off SDCs within 0.91 ps in both modes at the slow and
+fast corners.
+
+Abstract
+~~~~~~~~
+
+The abstract obstructs Metal1 to TopMetal1 over the whole block, pins
+included. We placed the abstract and the slow model in a test top with a
+60.48 um margin, a multiple of the Metal2 and Metal3 track pitches, and routed
+a net from a pin on the top's edge to every signal pin of the block on Metal1
+to Metal5. All 407 nets routed with no violation, each meeting its pin at the
+block edge on the pin's own layer. The grid assumed under Supply put vias on
+every TopMetal1 strap (459 on ``VDD``, 448 on ``VSS``). pdngen reaches the
+supply straps because they are on the topmost obstructed layer, so a supply
+pin on a lower layer would be blocked. The abstract carries no antenna areas
+for its pins, so the chip's antenna check cannot see the gates behind the
+block's inputs. Each input drives one buffer inside the block.
+
+Not checked
+-----------
+
+* The fast models and the fast sign-off corner mix the cells' -40 C view with
+  the macro's -55 C one. No view of the macro at -40 C exists in the kit.
+* Power is at the typical corner only, without glitches, on one workload.
+  The IR figure is static, with ideal supplies at the assumed feed points. No
+  dynamic drop and no electromigration check was run.
+* The release run leaves the kit's extra DRC rules out at this size. The whole
+  sign-off run before it ran them with no marker. The density rules were not
+  checked, and no metal fill beyond the filler cells was added, so the chip's
+  fill and density checks must cover the block.
+* LVS treats the macros as black boxes, and their inside is the kit's.
+* The timing models cover functional mode only. Shift is timed in the block,
+  and the chip must time its scan ports with the netlist or the stand-alone
+  shift SDC.
+* The access test routed the block in a test top, not in the chip, and
+  neither DRC nor LVS was run on that top.
+* No flat timing of the block inside the chip was run.

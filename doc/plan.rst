@@ -537,6 +537,18 @@ A shared trunk keeps the unshared part of a path's clock short, which is what
 the 5% derate charges, and it keeps the spread within the target derived
 under Main sizes and margins.
 
+Routing moves the groups by up to 0.2 ns, mostly at the far ends of the trunk,
+so the post-route ECO balances them again on the extracted wiring. The spread
+is judged with sign-off's slow-corner capacitance (12% above nominal), which
+reads it about 0.02 ns wider than nominal does. The ECO's first round sizes
+the driver of each group that lies more than 0.05 ns from the median. Its
+second round sizes each leaf buffer, or else the driver ahead of it, whose
+registers lie more than 0.08 ns from the median register, and keeps a step
+only where the timer shows the registers moving toward the median. A larger
+leaf loads a small driver, and a smaller leaf with one or two registers speeds
+up its driver, so a step in the expected direction can move the registers the
+wrong way.
+
 Power grid
 ~~~~~~~~~~
 

@@ -391,9 +391,10 @@ Mutants
 -------
 
 ``signoff run --only mutants`` (run in CI at every landing) caught 26 of 30
-mutants over all modules and 19 of 20 in control logic on commit 588c6bc. The
-five survivors were read one by one, and no port stimulus that we could find
-separates them from the design:
+mutants over all modules and 19 of 20 in control logic on commit 588c6bc, and
+the same with the same five survivors in the release run r11 (commit 4e4c8b3),
+with the 64-tile workload. The five survivors were read one by one, and no
+port stimulus that we could find separates them from the design:
 
 * ``u_pyramid.g_level[2].line_load`` and ``g_level[5].line_load`` stuck at 1:
   the line buffer entry is loaded again on the odd row, with a pair sum that

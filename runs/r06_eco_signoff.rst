@@ -1,5 +1,5 @@
 r06: ECO stage in the flow, and the first whole sign-off run without a miss
-==========================================================================
+===========================================================================
 
 The machine was new, so ``make route`` rebuilt every stage from synthesis
 (17:29 to 18:05, eight threads). ``flow/eco.tcl`` then became the stage
@@ -63,7 +63,7 @@ figure                                 r04 (no ECO)            r06
 setup slack, slow (worst mode)         +0.301 ns               +0.306 ns
 hold slack (worst mode and corner)     -0.413 ns               +0.015 ns
 clock-pin slew at typical              232 ps (150)            95 ps
-port-register skew, slow (core_clk)   not read                0.484 ns (0.5)
+port-register skew, slow (core_clk)    not read                0.484 ns (0.5)
 pins over capacitance                  12                      0
 static IR drop (VDD), power            0.165%, 89.0 mW         0.131%, 89.2 mW
 DRC, LVS                               0, pass                 0, pass

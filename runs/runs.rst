@@ -108,11 +108,24 @@ that the stage was not reached, so the figure does not exist yet.
      - 0 (router and KLayout deck)
      - 634,733; SIGNOFF PASS and every project script passes
 
+   * - r11
+     - 4e4c8b3
+     - release 1.0: whole sign-off from a clean clone with ``--record``, then
+       ``--release`` and ``make views``
+     - +0.434 (extracted, worst mode)
+     - 0
+     - +0.148 / +0.110 (worst mode)
+     - 0
+     - 0 (router and KLayout deck)
+     - 635,035; SIGNOFF PASS, release passes, every project script and view
+       check passes
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
 sign-off run without a miss, and ``r07_clock_model.rst`` for the calibrated clock wire model and the first
 SIGNOFF PASS. ``r08_clock_structure.rst`` covers the clock tree built around the gates,
 ``r09_clock_eco.rst`` the clock groups after routing, and ``r10_closing.rst`` the closing run with its
-worst paths, hold cells and congestion.
-The routed layout ``routed.png`` is from run r10.
+worst paths, hold cells and congestion. ``r11_release.rst`` covers release 1.0: the sustained workload, the
+hand-off views and their checks, and the clock spread at sign-off's corner capacitance.
+The routed layout ``routed.png`` is from run r11.

@@ -10,12 +10,15 @@ AXI4-Lite register bank on a synchronous 57.5 MHz clock.
 
 ![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
-The design is signed off by run r10 (commit 821bbd3): one `make signoff`
-from a clean clone rebuilt it to GDS, ended in **SIGNOFF PASS** with the
-`die_area_um2` goal judged, and the project's three scripts passed after it
-(`scan-sim`, `check-clocks`, `check-targets`). `signoff/pending` is empty.
-The lock and the frozen, rebuilt and levels checks had nothing to judge in
-the clean clone; the lock check passes on this checkout.
+**Release 1.0** is commit 4e4c8b3, signed off by run r11. From a clean
+clone, `make signoff` rebuilt the design to GDS, ended in **SIGNOFF PASS**
+with the `die_area_um2` goal judged, and the project's three scripts passed
+after it (`scan-sim`, `check-clocks`, `check-targets`). `signoff run
+signoff/tupelo_mip.toml --release` passed on the same build with nothing
+open, and `make views` built every hand-off view and passed its five checks.
+`signoff/pending` is empty. The lock and the frozen, rebuilt and levels checks
+had nothing to judge in the clean clone; the lock check passes on this
+checkout.
 
 The RTL is frozen as of commit 6f2baab. Later RTL changes need a reason from a
 report, a review or a failing test, recorded in `runs/`. The outline was fixed
@@ -27,38 +30,76 @@ at RTL freeze and is stated in the floorplan: die 2106.24 x 1689.66 um (core
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`) | r10, 821bbd3 |
-| no request stall on the sustained workload | 0 cycles | r10, 821bbd3 |
-| latency at most 13 cycles with the result port ready | 12 | r10, 821bbd3 |
-| no load stall at one tile every 288 cycles | 0 cycles | r10, 821bbd3 |
-| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits | r01, 0d4d038 |
-| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | r10, 821bbd3 |
-| setup at the slow corner with OCV, both domains | +0.433 ns, extracted, worst mode | r10, 821bbd3 |
-| hold at the slow and fast corners | +0.110 ns, worst mode and corner | r10, 821bbd3 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r10, 821bbd3 |
-| static IR drop at most 3% per rail | 0.126% (VDD), 0.131% (VSS) at 78.0 mW | r10, 821bbd3 |
-| DRC and LVS clean | 0 markers, LVS passes | r10, 821bbd3 |
-| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | r10, 821bbd3 |
-| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r10, `make scan-sim` |
-| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins) | 0.298 ns slow, 0.204 ns fast | r10, `make check-clocks` |
+| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | r11, 4e4c8b3 |
+| no request stall on the sustained workload | 0 cycles | r11, 4e4c8b3 |
+| latency at most 13 cycles with the result port ready | 12 | r11, 4e4c8b3 |
+| no load stall at one tile every 288 cycles | 0 cycles | r11, 4e4c8b3 |
+| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (30,238 at sign-off) | r01, 0d4d038 |
+| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | r11, 4e4c8b3 |
+| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | r11, 4e4c8b3 |
+| hold at the slow and fast corners | +0.110 ns, worst mode and corner | r11, 4e4c8b3 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r11, 4e4c8b3 |
+| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | r11, 4e4c8b3 |
+| DRC and LVS clean | 0 markers, LVS passes | r11, 4e4c8b3 |
+| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | r11, 4e4c8b3 |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r11, `make scan-sim` |
+| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | r11, `make check-clocks` |
+| hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked | r11, `make views` |
 
 Coverage by the bench is 100% of lines and branches, and the mutant bars are
 met. The project's clock check (`make check-clocks`, on the extracted final
-database of r10) also meets the core_clk to aclk offset target of 0.2 ns
-(0.007 and -0.052 ns) and the plan's macro lead of 0.3 to 0.7 ns (0.57 to
-0.60 ns). The core_clk spread meets its target by 2 ps at the slow corner,
-which leaves no margin for a change to the design or the flow. Each clock
-gate drives a compact group of registers at one depth under a shared trunk
-(`flow/cts.tcl`), and the post-route ECO (`flow/eco.tcl`) sizes the gate
-drivers of groups that routing moved, repairs hold with 0.11 ns of aim and
-capacitance against extracted parasitics with sign-off's corner spread. The
-review findings and where each is covered are in `doc/design_review.rst`.
+database, with the capacitance scaled per corner as sign-off scales it) also
+meets the core_clk to aclk offset target of 0.2 ns (-0.029 and -0.034 ns) and
+the plan's macro lead of 0.3 to 0.7 ns (0.53 to 0.56 ns). Each clock gate
+drives a compact group of registers at one depth under a shared trunk (`flow/cts.tcl`), and the
+post-route ECO (`flow/eco.tcl`) sizes the gate drivers of groups that routing
+moved and then the leaf buffers still far from the median, repairs hold with
+0.11 ns of aim and capacitance against extracted parasitics with sign-off's
+corner spread. The review findings and where each is covered are in
+`doc/design_review.rst`.
 
-Known weaknesses: the worst setup paths in `func` run from `res_ready` to the
-clock-gate enables of the result queue, whose gates are clocked 0.8 ns before
-the registers; the timing models count the SDC's `sg13g2_buf_4` input driving
-cell into every input arc; the scan-enable to clock-gate paths are timed only
-in the flow's own constraints, not in the sign-off modes.
+## Hand-off
+
+`make views` writes the hand-off views into `build/views` from the final
+database and checks them. None of them is committed.
+
+| view | files |
+|---|---|
+| GDS | `tupelo_mip.gds` |
+| LEF abstract | `tupelo_mip.lef` |
+| pin-order file | `tupelo_mip_pins.csv` |
+| Liberty, slow and fast | `tupelo_mip_slow.lib`, `tupelo_mip_fast.lib` |
+| netlist | `tupelo_mip.v` |
+| SPEF, nominal and per corner | `tupelo_mip.spef`, `tupelo_mip_slow.spef`, `tupelo_mip_fast.spef` |
+| stand-alone SDC per mode | `tupelo_mip_func.sdc`, `tupelo_mip_shift.sdc`; model conditions in `tupelo_mip_model.sdc` |
+| specification and model | `doc/plan.rst`, `doc/interface.rst`, `model/` |
+
+The models are written without a driving cell, a load, derates or clock
+uncertainty, one corner per session, and agree with the final database within
+0.23 ps on every port. The conditions, the clock insertion, the chip grid
+behind the IR figure and what was not checked are in `doc/integration.rst`.
+
+## Open points
+
+Every target in the table is met. These points remain open:
+
+- The core_clk spread meets its 0.3 ns target by 13 ps at the slow corner.
+  The far trunk ends beside bank 3 arrive late after routing, and the ECO
+  corrects them at the leaves. r10 reported the target met at 0.298 ns on
+  nominal capacitance; at sign-off's 12% more it was 0.319 ns.
+- The worst setup paths in `func` run from `res_ready` to the clock-gate
+  enables of the result queue, whose gates are clocked 0.8 ns before the
+  registers.
+- The fast-corner hold ends at +0.110 ns, at the ECO's aim.
+- The timing models' clock-to-output arcs hold the late delay only. The early
+  delay is up to 27 ps shorter at the fast corner on the functional outputs,
+  which the chip must keep as hold margin.
+- The scan-enable to clock-gate paths are timed only in the flow's own
+  constraints, not in the sign-off modes.
+- The kit's macro has no -40 C view, so the fast corner pairs the cells'
+  -40 C view with the macro's -55 C one.
+- The release run leaves the kit's extra DRC rules out at this size (the
+  whole run before it ran them), and density was not checked.
 
 ## Documents
 
@@ -96,7 +137,7 @@ installs what it needs and calls it.
 | `floorplan`, `scan`, `pdn`, `place`, `repair` | our own stages, each reading the previous database |
 | `stitch`, `cts`, `post-cts`, `grt`, `route` | scan chains, clock trees, routing |
 | `eco`, `final`, `gds` | post-route ECO, final database with fill, GDS |
-| `views` | hand-off views in `build/views` (LEF, Liberty, netlist, SPEF, SDC, pin order, GDS) |
+| `views` | hand-off views in `build/views` and their checks (`check-models`, `check-sdc`, `check-lef`, `check-liberty`, `check-access`) |
 | `signoff` | the whole sign-off run, then `scan-sim`, `check-clocks`, `check-targets`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
 | `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
