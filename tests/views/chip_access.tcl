@@ -28,23 +28,8 @@ if {$master eq "NULL"} {
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # TOP NETLIST
-# One top port for every port of the block netlist, each on a net of its own name
-set names {}
-set declarations {}
-set file [open $views/tupelo_mip.v]
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
-    lappend names $name
-    lappend declarations "  $direction $range$name;"
-  } elseif {[regexp {^\s*wire\s} $line]} {
-    break
-  }
-}
-close $file
-set file [open $checks/access_top.v w]
-puts $file "module access_top ([join $names {, }]);\n[join $declarations \n]"
-puts $file "  tupelo_mip block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);\nendmodule"
-close $file
+source tests/views/wrapper.tcl
+write_wrapper $views/tupelo_mip.v access_top $checks/access_top.v
 read_verilog $checks/access_top.v
 link_design access_top
 

@@ -25,26 +25,9 @@ if {$view eq "block"} {
   puts "model $model"
   read_liberty $model
 
-  set names {}
-  set declarations {}
-  set file [open $views/tupelo_mip.v]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
-      lappend names $name
-      lappend declarations "  $direction $range$name;"
-    } elseif {[regexp {^\s*wire\s} $line]} {
-      break
-    }
-  }
-  close $file
-  if {![llength $names]} {
-    fail "no port declarations in $views/tupelo_mip.v"
-  }
+  source tests/views/wrapper.tcl
   set wrapper $views/checks/tupelo_mip_top.v
-  set file [open $wrapper w]
-  puts $file "module tupelo_mip_top ([join $names {, }]);\n[join $declarations \n]"
-  puts $file "  tupelo_mip block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);\nendmodule"
-  close $file
+  write_wrapper $views/tupelo_mip.v tupelo_mip_top $wrapper
   read_verilog $wrapper
   link_design tupelo_mip_top
 } else {
