@@ -291,21 +291,23 @@ ground. The cell area is the die area, 3,558,829.478 um2.
 
 The model check compares, for every port, the model's figure with the same
 figure on the final database under the same boundary: the model conditions,
-with each port at 0 ns against the ideal edge of its clock. The paths that the
+with each port at 0 ns against the ideal edge of its clock. Both sides take the
+worst path that ``report_checks`` gives at the port, the block in OpenROAD
+with the corner's SPEF and the model in OpenSTA inside a wrapper netlist. The paths that the
 table names are the ones a chip team looks at first.
 
-==========================================  =========  =========
-figure of the final database                slow (ns)  fast (ns)
-==========================================  =========  =========
-``req_data[0]`` setup time, ``core_clk``    -0.991     -0.508
-``load_data[0]`` setup time, ``core_clk``   -0.629     -0.420
-``axi_wdata[0]`` setup time, ``aclk``       -0.913     -0.427
-``req_data[0]`` hold time, ``core_clk``     1.101      0.545
-``res_data[0]`` clock to output             2.650      1.159
-``res_valid`` clock to output               2.890      1.258
-``axi_rdata[0]`` clock to output            2.908      1.216
-``axi_rvalid`` clock to output              2.847      1.196
-==========================================  =========  =========
+==========================================  ===========  ===========  ===========  ===========
+figure (ns)                                 slow block   slow model   fast block   fast model
+==========================================  ===========  ===========  ===========  ===========
+``req_data[0]`` setup time, ``core_clk``    -0.9911      -0.9911      -0.5079      -0.5079
+``load_data[0]`` setup time, ``core_clk``   -0.6288      -0.6288      -0.4198      -0.4198
+``axi_wdata[0]`` setup time, ``aclk``       -0.9134      -0.9134      -0.4266      -0.4266
+``req_data[0]`` hold time, ``core_clk``     1.1009       1.1009       0.5445       0.5445
+``res_data[0]`` clock to output             2.6501       2.6502       1.1593       1.1594
+``res_valid`` clock to output               2.8896       2.8895       1.2580       1.2579
+``axi_rdata[0]`` clock to output            2.9080       2.9079       1.2158       1.2158
+``axi_rvalid`` clock to output              2.8470       2.8472       1.1959       1.1960
+==========================================  ===========  ===========  ===========  ===========
 
 The figures count from the clock edge at the pin. A negative setup time means
 that the input may change that much after the edge, and the hold time is how
