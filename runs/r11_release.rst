@@ -171,4 +171,8 @@ Not run
 * No ATPG and no flat timing of the block inside a chip.
 * The release run leaves out the kit's extra DRC rules at this size; the whole
   run before it ran them. Density was not checked in either.
-* ``.ci/run`` ran on the release commit afterwards (see the run table).
+* ``.ci/run`` passed afterwards in a fresh clone of commit af58a92 (the
+  release commit with its records) with an empty HOME, six steps in 332 s.
+* The model and access checks were then given one shared wrapper writer
+  (commit 2e122ae), and ``make views`` at that commit on the r11 build passed
+  all five checks again with the same figures.
