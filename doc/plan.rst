@@ -778,3 +778,94 @@ N - 1, which is the 12 cycles of the sustained state after a stall.
 
 The result queue is 13 deep so that it holds all outstanding results when
 ``res_ready`` stays low.
+
+Release 1.1: counters clear on write
+------------------------------------
+
+Release 1.1 lets the chip's driver clear each event counter by writing to its
+address, so that it can measure stalls and samples over a field. Release 1.0
+(commit 4e4c8b3) is frozen. The change is made as an ECO on its routed
+database, and the pins, pin order and outline stay as they are.
+
+Behaviour
+~~~~~~~~~
+
+* A write to ``SAMPLE_COUNT``, ``TILE_COUNT``, ``REQ_STALL_COUNT``,
+  ``LOAD_STALL_COUNT`` or ``RESULT_STALL_COUNT`` clears that counter. The write
+  data and strobes are ignored, and the response is OKAY. ``STATUS`` stays
+  read-only, and the other addresses behave as in 1.0.
+* The write transfers at ``aclk`` edge W. The counter is cleared at the next
+  ``core_clk`` edge, W + 1/2 in ``aclk`` cycles, which falls in the middle of
+  the ``aclk`` cycle. An event at that edge is not counted, and counting
+  resumes at the edge after it.
+* A read whose address transfers at W returns the value before the clear. A
+  read at W + 1 returns 0, and a later read returns the events from W + 1 on.
+* A core reset still clears every counter.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The register bank decodes the write and registers a clear request for each
+counter (``counter_clear[4:0]``, on ``aclk``). The request is high for one
+``aclk`` cycle, so the core sees it at two ``core_clk`` edges, W + 1/2 and
+W + 1. A ``core_clk`` flop (``clear_seen``) samples the OR of the requests, and
+a counter clears only where its request is high and ``clear_seen`` is low,
+which is the first of the two edges. Writes are at least three ``aclk`` cycles
+apart, because the slave takes one write at a time and waits for the response,
+so one request is high at a time and ``clear_seen`` is always low again at the
+next request.
+
+Each counter is behind its own clock gate, enabled by its event. The gate's
+enable becomes the event OR the clear, so a clear also reaches a counter whose
+gate is closed. The counter's next value is the increment, forced to 0 by the
+clear.
+
+The crossing from ``aclk`` to ``core_clk`` is synchronous 2:1, as for the bias
+and clamp. The request is launched at W and captured at W + 1/2, a full
+``core_clk`` period, and at W + 1. No exception is needed.
+
+Resets:
+
+* Core reset alone. The counters and ``clear_seen`` are held at 0, and a
+  request that arrives during the reset does nothing. When the reset ends
+  between the two edges of a request, the counter clears at W + 1, the first
+  edge after the reset.
+* AXI reset alone. The request flops are reset with the slave. A write that
+  transfers at the edge that samples ``aresetn`` low is discarded, as every
+  write at that edge is. A reset sampled at W + 1 or later comes after the
+  clear at W + 1/2.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The change is planned from the routed netlist of release 1.0. Every counter
+bit is a scan flop whose D pin is driven by the increment alone (160 nets of
+two pins), and each clock gate's enable is one existing net. The register bank
+has the write ready flop and the buffered ``axi_awvalid``, ``axi_wvalid`` and
+``axi_awaddr[7:2]`` nets. The change adds:
+
+========================================  =====  ===============================================
+item                                      cells  cell
+========================================  =====  ===============================================
+request flops and ``clear_seen``          6      scan flop, joined to the chains
+address decode                            10     one nor3, three inverters, six and4
+OR of the requests                        2      or4, or2
+clear of each counter                     5      nor2b (request and not ``clear_seen``)
+clock-gate enables                        5      or2 between the event net and the gate
+next value of each counter bit            160    nor2b between the increment and the D pin
+buffers on the five clear nets            25     about five each, for 33 loads and a fanout limit
+                                                 of 8
+total                                     213
+========================================  =====  ===============================================
+
+Hold buffers on the new ``aclk`` to ``core_clk`` paths may add a few more. The
+nets that the change reroutes are the 213 new ones, the 160 increment nets and
+five enable nets that lose a pin, the register bank's write ready, valid and
+address nets, the clock leaves, reset and scan enable nets that gain the new
+flops, and the six scan nets at the splice points, about 400 in all. No
+released cell is moved, resized or removed.
+
+The six new flops are scan flops. The five request flops join the ``aclk``
+part of the chain that holds the register bank, and ``clear_seen`` joins a
+chain beside the counters, so those two chains are five and one flops longer
+than in 1.0 and no lockup latch is added.
