@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: all synth floorplan scan pdn place repair stitch cts post-cts grt route eco final gds views final-image signoff early check-floorplan \
   ci-flow place-report clean-flow FORCE
-all: gds
+all: gds eco-gds
 
 # CONTENT STAMPS
 # A stage runs again when the content of one of its inputs changes, never for a newer date alone. Each stamp holds
@@ -121,16 +121,75 @@ $(RESULTS)/final.odb: $(STAMPS)/final.sha256
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 gds: $(RESULTS)/final.gds
-$(RESULTS)/final.gds: $(RESULTS)/final.odb
+build/%/results/final.gds: build/%/results/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(FLOW_DIR)/objects/klayout.lyt --reference-dir $(RESULTS) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --output build/$*/objects/klayout.lyt --reference-dir build/$*/results --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=tupelo_mip -rd in_def=$(RESULTS)/final.def -rd seal_file= \
+	  klayout -zz -rd design_name=tupelo_mip -rd in_def=build/$*/results/final.def -rd seal_file= \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds" \
-	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/objects/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_8_gds.log
+	  -rd out_file=$@ -rd tech_file=build/$*/objects/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$*/logs/6_8_gds.log
+
+# RELEASE 1.1: COUNTERS CLEAR ON WRITE
+# An ECO on release 1.0's routed database. The patches in eco/counter_clear change a copy of the sources in
+# build/counter_clear/src, which is synthesised as the reference for equivalence. The ECO stages start from the
+# released 6_6_eco.odb, before fill, and leave the released build untouched.
+ECO := counter_clear
+ECO_DIR := build/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_ENV := RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) RELEASE_RESULTS=$(CURDIR)/$(RESULTS)
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=8 \
+  WORK_HOME=$(CURDIR)/$(ECO_DIR)/synth RESULTS_DIR=$(CURDIR)/$(ECO_DIR)/synth/results \
+  REPORTS_DIR=$(CURDIR)/$(ECO_DIR)/synth/reports LOG_DIR=$(CURDIR)/$(ECO_DIR)/synth/logs \
+  OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/synth/objects
+
+eco-sources_inputs := $(RTL) $(wildcard tb/*.s* tb/*.v tb/cells/*.v model/*.py) $(ECO_PATCHES) eco/$(ECO)/design_json.py
+eco-synth_inputs := $(ECO_DIR)/design.json $(SDC) flow/config.mk
+eco-patch_inputs := $(RESULTS)/6_6_eco.odb $(ECO_RESULTS)/1_synth.v $(RESULTS)/scan_chains.txt \
+  eco/$(ECO)/counter_clear.tcl flow/common.tcl $(SDC)
+eco-repair_inputs := $(ECO_RESULTS)/7_1_counter_clear.odb eco/$(ECO)/repair.tcl flow/extract.tcl flow/common.tcl $(SDC)
+eco-final_inputs := $(ECO_RESULTS)/7_2_counter_clear_repair.odb eco/$(ECO)/finish.tcl flow/common.tcl $(SDC)
+$(STAMPS)/eco-synth.sha256: | $(ECO_DIR)/design.json
+$(STAMPS)/eco-patch.sha256: | $(RESULTS)/6_6_eco.odb $(ECO_RESULTS)/1_synth.v
+$(STAMPS)/eco-repair.sha256: | $(ECO_RESULTS)/7_1_counter_clear.odb
+$(STAMPS)/eco-final.sha256: | $(ECO_RESULTS)/7_2_counter_clear_repair.odb
+
+.PHONY: eco-sources eco-synth eco-patch eco-repair eco-final eco-gds
+eco-sources: $(ECO_DIR)/design.json
+$(ECO_DIR)/design.json: $(STAMPS)/eco-sources.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) $(ECO_DIR)/objects
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch; done
+	python3 eco/$(ECO)/design_json.py $(ECO_SRC) $@
+
+eco-synth: $(ECO_RESULTS)/1_synth.v
+$(ECO_RESULTS)/1_synth.v: $(STAMPS)/eco-synth.sha256
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(ECO_ORFS) clean_synth
+	VERILOG_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(ECO_DIR)/design.json | sed 's|\([^ ]*\)|$(CURDIR)/\1|g')" $(ECO_ORFS) synth
+	cp $(ECO_DIR)/synth/results/1_2_yosys.v $@
+
+eco-patch: $(ECO_RESULTS)/7_1_counter_clear.odb
+$(ECO_RESULTS)/7_1_counter_clear.odb: $(STAMPS)/eco-patch.sha256
+	$(ECO_ENV) $(OPENROAD) eco/$(ECO)/counter_clear.tcl 2>&1 | tee $(ECO_LOGS)/7_1_counter_clear.log
+
+eco-repair: $(ECO_RESULTS)/7_2_counter_clear_repair.odb
+$(ECO_RESULTS)/7_2_counter_clear_repair.odb: $(STAMPS)/eco-repair.sha256
+	$(ECO_ENV) $(OPENROAD) eco/$(ECO)/repair.tcl 2>&1 | tee $(ECO_LOGS)/7_2_counter_clear_repair.log
+
+eco-final: $(ECO_RESULTS)/final.odb
+$(ECO_RESULTS)/final.odb: $(STAMPS)/eco-final.sha256
+	$(ECO_ENV) $(OPENROAD) eco/$(ECO)/finish.tcl 2>&1 | tee $(ECO_LOGS)/7_3_final.log
+
+eco-gds: $(ECO_RESULTS)/final.gds
 
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
