@@ -150,7 +150,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/synth/objects
 
 eco-sources_inputs := $(RTL) $(wildcard tb/*.s* tb/*.v tb/cells/*.v model/*.py) $(ECO_PATCHES) eco/$(ECO)/design_json.py
-eco-synth_inputs := $(ECO_DIR)/design.json $(SDC) flow/config.mk
+eco-synth_inputs := $(eco-sources_inputs) $(SDC) flow/config.mk
 eco-patch_inputs := $(RESULTS)/6_6_eco.odb $(ECO_RESULTS)/1_synth.v $(RESULTS)/scan_chains.txt \
   eco/$(ECO)/counter_clear.tcl flow/common.tcl $(SDC)
 eco-repair_inputs := $(ECO_RESULTS)/7_1_counter_clear.odb eco/$(ECO)/repair.tcl flow/extract.tcl flow/common.tcl $(SDC)
@@ -264,19 +264,30 @@ final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
 
 # SIGN-OFF
-# The project's own checks run after the sign-off command, and each of them runs even when an earlier one fails.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, against which later runs are compared.
-PROJECT_CHECKS := scan-sim check-clocks check-targets
+# Release 1.0 and the 1.1 ECO each have a configuration, run side by side at seven threads each. A recording run
+# (SIGNOFF_ARGS=--record) goes one after the other, because both write runs/signoff.csv. The project's own checks
+# run after the sign-off command on both final databases, and each of them runs even when an earlier one fails.
+PROJECT_CHECKS := scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets
 SIGNOFF_ARGS ?=
-signoff: $(RESULTS)/final.gds final-image
+SIGNOFF_JOBS := 7
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
+signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds final-image eco-image
 	mkdir -p build/signoff; status=0; \
-	signoff run signoff/tupelo_mip.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/tupelo_mip 2>&1 | tee build/signoff/tupelo_mip.log \
-	  || status=1; \
+	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
+	  $(call SIGNOFF_RUN,tupelo_mip) || status=1; \
+	  $(call SIGNOFF_RUN,counter_clear) || status=1; \
+	else \
+	  $(call SIGNOFF_RUN,tupelo_mip) & release=$$!; \
+	  $(call SIGNOFF_RUN,counter_clear) & change=$$!; \
+	  wait $$release || status=1; \
+	  wait $$change || status=1; \
+	fi; \
+	tail -n 3 build/signoff/tupelo_mip.log build/signoff/counter_clear.log; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # PROJECT CHECKS
-.PHONY: scan-sim check-clocks check-targets
+.PHONY: scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets eco-image
 scan-sim: $(RESULTS)/final.odb
 	SCAN_ODB=$< tests/scan/run.sh 2>&1 | tee $(REPORTS)/check_scan.txt
 
@@ -285,6 +296,21 @@ check-clocks: $(RESULTS)/final.odb
 
 check-targets: $(RESULTS)/final.odb
 	CHECK_ODB=$< $(OPENROAD) tests/targets/check_targets.tcl 2>&1 | tee $(REPORTS)/check_targets.txt
+
+eco-scan-sim: $(ECO_RESULTS)/final.odb
+	SCAN_ODB=$< SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt SCAN_OUT=$(ECO_DIR)/checks/scan tests/scan/run.sh 2>&1 \
+	  | tee $(ECO_REPORTS)/check_scan.txt
+
+eco-check-clocks: $(ECO_RESULTS)/final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(ECO_RESULTS)/final.spef $(OPENROAD) flow/check_clocks.tcl 2>&1 \
+	  | tee $(ECO_REPORTS)/check_clocks.txt
+
+eco-check-targets: $(ECO_RESULTS)/final.odb
+	CHECK_ODB=$< $(OPENROAD) tests/targets/check_targets.tcl 2>&1 | tee $(ECO_REPORTS)/check_targets.txt
+
+# The 1.1 layout with the cells of the change picked out
+eco-image: $(ECO_RESULTS)/final.odb
+	$(ECO_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash eco/$(ECO)/image.tcl 2>&1 | tail -n 3
 
 # POWER SOURCES
 # The feed points of the chip's TopMetal2 grid on the block's TopMetal1 straps, written into the sign-off configuration.

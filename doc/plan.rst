@@ -798,9 +798,14 @@ Behaviour
   ``core_clk`` edge, W + 1/2 in ``aclk`` cycles, which falls in the middle of
   the ``aclk`` cycle. An event at that edge is not counted, and counting
   resumes at the edge after it.
-* A read whose address transfers at W returns the value before the clear. A
-  read at W + 1 returns 0, and a later read returns the events from W + 1 on.
+* A read whose address transfers at W returns the events up to W - 1/2, as
+  any read does. The events at W and W + 1/2 are therefore reported by no
+  read. A read at W + 1 returns 0. The first read after a read at W can
+  transfer at W + 2 and returns the events at W + 1 and W + 3/2.
 * A core reset still clears every counter.
+* The interface specification gives each of these outcomes as an ordering
+  case, together with those of the resets below. In its register table the
+  counters become read and clear-on-write.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -809,8 +814,8 @@ The register bank decodes the write and registers a clear request for each
 counter (``counter_clear[4:0]``, on ``aclk``). The request is high for one
 ``aclk`` cycle, so the core sees it at two ``core_clk`` edges, W + 1/2 and
 W + 1. A ``core_clk`` flop (``clear_seen``) samples the OR of the requests, and
-a counter clears only where its request is high and ``clear_seen`` is low,
-which is the first of the two edges. Writes are at least three ``aclk`` cycles
+a counter clears only where its request is high, ``clear_seen`` is low and
+the slave is out of reset, which is the first of the two edges. Writes are at least three ``aclk`` cycles
 apart, because the slave takes one write at a time and waits for the response,
 so one request is high at a time and ``clear_seen`` is always low again at the
 next request.
@@ -830,10 +835,18 @@ Resets:
   request that arrives during the reset does nothing. When the reset ends
   between the two edges of a request, the counter clears at W + 1, the first
   edge after the reset.
-* AXI reset alone. The request flops are reset with the slave. A write that
+* AXI reset alone. The request flops are reset with the slave, and the
+  counters ignore requests while the slave's reset is asserted. A write that
   transfers at the edge that samples ``aresetn`` low is discarded, as every
-  write at that edge is. A reset sampled at W + 1 or later comes after the
-  clear at W + 1/2.
+  write at that edge is. Its request flop is set at that edge and cleared by
+  the asynchronous reset just after it, and nothing times that reset arc
+  against the core edge that follows. The core therefore reads the slave's
+  registered reset as data, timed like any other path from ``aclk``. A reset
+  sampled at W + 1 or later comes after the clear at W + 1/2.
+* After the AXI reset ends at edge A, the write ready is first high at
+  A + 1, so the first write transfers at A + 2 and clears at A + 5/2. The
+  request flops are low when the reset ends, so nothing is cleared by the
+  reset itself.
 
 Gate-level change
 ~~~~~~~~~~~~~~~~~
@@ -850,22 +863,27 @@ item                                      cells  cell
 request flops and ``clear_seen``          6      scan flop, joined to the chains
 address decode                            10     one nor3, three inverters, six and4
 OR of the requests                        2      or4, or2
-clear of each counter                     5      nor2b (request and not ``clear_seen``)
+clear block (``clear_seen`` or reset)     1      nand2b
+clear of each counter                     5      nor2b (request and not blocked)
 clock-gate enables                        5      or2 between the event net and the gate
 next value of each counter bit            160    nor2b between the increment and the D pin
-buffers on the five clear nets            25     about five each, for 33 loads and a fanout limit
-                                                 of 8
-total                                     213
+buffers on the five clear nets            20     four each, one for each group of eight bits
+total                                     209
 ========================================  =====  ===============================================
 
+Every net that the change loads stays within the kit's fanout limit of 8.
+The buffered ``axi_awaddr[4:2]`` nets, the most loaded, carry 6, 5 and 6
+loads afterwards.
+
 Hold buffers on the new ``aclk`` to ``core_clk`` paths may add a few more. The
-nets that the change reroutes are the 213 new ones, the 160 increment nets and
+nets that the change reroutes are the 209 new ones, the 160 increment nets and
 five enable nets that lose a pin, the register bank's write ready, valid and
 address nets, the clock leaves, reset and scan enable nets that gain the new
 flops, and the six scan nets at the splice points, about 400 in all. No
 released cell is moved, resized or removed.
 
 The six new flops are scan flops. The five request flops join the ``aclk``
-part of the chain that holds the register bank, and ``clear_seen`` joins a
-chain beside the counters, so those two chains are five and one flops longer
-than in 1.0 and no lockup latch is added.
+part of the chain that holds the register bank, behind the bank flop nearest
+to the decode, and ``clear_seen`` joins the chain of the counter bit nearest
+to it. Both are chain 1 in release 1.0, which becomes six flops longer than
+in 1.0. No lockup latch is added.

@@ -40,23 +40,27 @@ diff -ruN a/rtl/axi_regs.sv b/rtl/axi_regs.sv
 diff -ruN a/rtl/event_counters.sv b/rtl/event_counters.sv
 --- a/rtl/event_counters.sv
 +++ b/rtl/event_counters.sv
-@@ -11,6 +11,9 @@
+@@ -11,6 +11,10 @@
    input  logic        load_stall,
    input  logic        res_stall,
  
 +  // CLEARS
 +  input  logic [4:0]  counter_clear,      // aclk domain, high for two core edges
++  input  logic        bank_reset_n,       // register bank reset, aclk domain
 +
    // COUNTS
    output logic [31:0] sample_count,
    output logic [31:0] tile_count,
-@@ -26,13 +29,27 @@
+@@ -26,13 +30,30 @@
  
    assign event_pulse = {res_stall, load_stall, req_stall, commit, req_fire};
  
 +  // CLEAR EDGE
 +  // A clear request from the register bank spans two core edges. clear_seen is
 +  // set at the first of them, so each write clears its counter exactly once.
++  // Requests are ignored while the bank is in reset. A write at the edge that
++  // samples aresetn low then never clears, whatever the delay of the bank's
++  // asynchronous reset, because the bank reset is timed here as data.
 +  logic              clear_seen;
 +  logic [EVENTS-1:0] clear;
 +
@@ -66,7 +70,7 @@ diff -ruN a/rtl/event_counters.sv b/rtl/event_counters.sv
 +    else
 +      clear_seen <= |counter_clear;
 +
-+  assign clear = clear_seen ? '0 : counter_clear;
++  assign clear = (clear_seen || !bank_reset_n) ? '0 : counter_clear;
 +
    for (genvar e = 0; e < EVENTS; e++) begin : g_counter
      logic        counter_clk;
@@ -79,7 +83,7 @@ diff -ruN a/rtl/event_counters.sv b/rtl/event_counters.sv
        .test_enable (scan_en),
        .gated_clk   (counter_clk)
      );
-@@ -40,6 +57,8 @@
+@@ -40,6 +61,8 @@
      always_ff @(posedge counter_clk or negedge rst_n)
        if (!rst_n)
          count <= '0;
@@ -99,15 +103,16 @@ diff -ruN a/rtl/tupelo_mip.sv b/rtl/tupelo_mip.sv
  
    event_counters u_counters (
      .clk                (core_clk),
-@@ -503,6 +504,7 @@
+@@ -503,6 +504,8 @@
      .req_stall          (req_stall),
      .load_stall         (load_stall),
      .res_stall          (res_stall),
 +    .counter_clear      (counter_clear),
++    .bank_reset_n       (axi_reset_n),
      .sample_count       (sample_count),
      .tile_count         (tile_count),
      .req_stall_count    (req_stall_count),
-@@ -538,7 +540,8 @@
+@@ -538,7 +541,8 @@
      .tile_count         (tile_count),
      .req_stall_count    (req_stall_count),
      .load_stall_count   (load_stall_count),
