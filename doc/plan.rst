@@ -875,12 +875,19 @@ Every net that the change loads stays within the kit's fanout limit of 8.
 The buffered ``axi_awaddr[4:2]`` nets, the most loaded, carry 6, 5 and 6
 loads afterwards.
 
-Hold buffers on the new ``aclk`` to ``core_clk`` paths may add a few more. The
-nets that the change reroutes are the 209 new ones, the 160 increment nets and
-five enable nets that lose a pin, the register bank's write ready, valid and
-address nets, the clock leaves, reset and scan enable nets that gain the new
-flops, and the six scan nets at the splice points, about 400 in all. No
-released cell is moved, resized or removed.
+Hold buffers may add a few more. The new request flops take their address
+from the input buffers, which have no hold delay, and a flop that joins a
+scan chain hands its successor a shorter scan hop, so we expect about six.
+The goal for the cells added is therefore 240.
+
+The nets whose pins the change alters are the new ones (209, plus one for
+each hold buffer), the 160 increment nets and five enable nets that lose a
+pin, the register bank's write ready, valid, address and reset nets, the
+clock leaves, reset and scan enable nets that gain the new flops, and the
+scan nets at the splice points, about 410 in all. The detailed router also
+rips up and reroutes some untouched neighbours where it clears the new wires,
+and those count as rerouted too. We allow a fifth more for them, so the goal
+for the rerouted nets is 500. No released cell is moved, resized or removed.
 
 The six new flops are scan flops. The five request flops join the ``aclk``
 part of the chain that holds the register bank, behind the bank flop nearest

@@ -25,7 +25,7 @@ max = 240
 
 [[goal]]
 figure = "nets_rerouted"
-max = 420
+max = 500
 
 [[mode]]
 name = "func"

@@ -102,6 +102,15 @@ proc mean_center {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+proc by_distance {insts place} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [center $inst] x y
+    lappend keyed [list [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
 # A new cell starts at the centre of the cells that it joins, and the placer moves it to the nearest free site.
 set added {}
 proc new_cell {master name place} {
@@ -155,16 +164,19 @@ for {set e 0} {$e < 5} {incr e} {
 set counter_center [mean_center [lmap e {0 1 2 3 4} {set gate($e)}]]
 set bank_center [center $write_ready]
 
-# Reset, scan enable and clock leaf of a new flop come from a released flop of the same domain beside it. The
-# leaf must take one more sink within the kit's fanout limit of 8.
-proc leaf_of {candidates} {
+# Clock leaf, reset and scan enable of a new flop are the nets of the nearest released flop of its domain that can
+# take one more load within the kit's fanout limit of 8.
+set domain_nets {}
+proc free_net {candidates pin} {
+  global domain_nets
   foreach inst $candidates {
-    set net [pin_net $inst CLK]
+    set net [pin_net $inst $pin]
     if {[loads $net] < 8} {
-      return $inst
+      lappend domain_nets $net
+      return $net
     }
   }
-  fail "no clock leaf with a free sink among [llength $candidates] flops"
+  fail "no $pin net with a free load among [llength $candidates] flops"
 }
 
 # REQUEST FLOPS AND DECODE
@@ -186,11 +198,10 @@ foreach bit {2 3 4} {
 set axi_flops {}
 foreach inst [$block getInsts] {
   if {[string match {u_regs.*$_DFF*} [$inst getName]]} {
-    lappend axi_flops [list [expr {abs([lindex [center $inst] 0] - [lindex $bank_center 0]) \
-      + abs([lindex [center $inst] 1] - [lindex $bank_center 1])}] $inst]
+    lappend axi_flops $inst
   }
 }
-set axi_flops [lmap item [lsort -integer -index 0 $axi_flops] {lindex $item 1}]
+set axi_flops [by_distance $axi_flops $bank_center]
 
 for {set e 0} {$e < 5} {incr e} {
   set word [expr {3 + $e}]
@@ -202,11 +213,10 @@ for {set e 0} {$e < 5} {incr e} {
   set decode [new_cell sg13g2_and4_1 "counter_clear_hit_$e" $bank_center]
   connect $decode [list A $write_fire B [lindex $literals 0] C [lindex $literals 1] D [lindex $literals 2] X $hit]
 
-  set neighbour [leaf_of $axi_flops]
   set request($e) [new_net "counter_clear\[$e\]"]
   set flop($e) [new_cell sg13g2_sdfrbpq_1 "u_regs.counter_clear\[$e\]\$_DFF_PN0_" $bank_center]
-  connect $flop($e) [list CLK [pin_net $neighbour CLK] RESET_B [pin_net $neighbour RESET_B] \
-    SCE [pin_net $neighbour SCE] D $hit Q $request($e)]
+  connect $flop($e) [list CLK [free_net $axi_flops CLK] RESET_B [free_net $axi_flops RESET_B] \
+    SCE [free_net $axi_flops SCE] D $hit Q $request($e)]
 }
 
 # CLEAR EDGE
@@ -217,12 +227,7 @@ connect $gate_or [list A $request(0) B $request(1) C $request(2) D $request(3) X
 set gate_or [new_cell sg13g2_or2_1 counter_clear_any_or $counter_center]
 connect $gate_or [list A $partial B $request(4) X $any_request]
 
-set core_flops [lsort -command {apply {{a b} {
-  global counter_center
-  set da [expr {abs([lindex [center $a] 0] - [lindex $counter_center 0]) + abs([lindex [center $a] 1] - [lindex $counter_center 1])}]
-  set db [expr {abs([lindex [center $b] 0] - [lindex $counter_center 0]) + abs([lindex [center $b] 1] - [lindex $counter_center 1])}]
-  expr {$da < $db ? -1 : $da > $db}
-}}} [concat {*}[lmap e {0 1 2 3 4} {set bits($e)}]]]
+set core_flops [by_distance [concat {*}[lmap e {0 1 2 3 4} {set bits($e)}]] $counter_center]
 set seen_net [new_net u_counters.clear_seen]
 set seen_flop [new_cell sg13g2_sdfrbpq_1 {u_counters.clear_seen$_DFF_PN0_} $counter_center]
 
@@ -238,14 +243,15 @@ foreach iterm [$seen_reset getITerms] {
     }
   }
 }
-connect $seen_flop [list CLK [pin_net $gate(0) CLK] RESET_B $seen_reset SCE [pin_net $reset_source SCE] \
+connect $seen_flop [list CLK [pin_net $gate(0) CLK] RESET_B $seen_reset SCE [free_net $core_flops SCE] \
   D $any_request Q $seen_net]
 if {[loads [pin_net $gate(0) CLK]] > 8} {
   fail "clock leaf [[pin_net $gate(0) CLK] getName] is over the fanout limit"
 }
 
-# The bank's reset blocks the clears as well as clear_seen, so that the core times it as data.
-set bank_reset_net [pin_net $write_ready RESET_B]
+# The bank's reset blocks the clears as well as clear_seen, so that the core times it as data. It is taken from the
+# bank flop nearest to the counters.
+set bank_reset_net [free_net [by_distance $axi_flops $counter_center] RESET_B]
 set blocked [new_net counter_clear_blocked]
 set cell [new_cell sg13g2_nand2b_1 counter_clear_block_gate $counter_center]
 connect $cell [list A_N $seen_net B $bank_reset_net Y $blocked]
@@ -288,7 +294,7 @@ puts "counter_clear_cells_added [llength $added]"
 
 # Every released net that the change loads, and every new one, stays within the kit's fanout limit of 8.
 foreach net [concat $tapped [lmap e {0 1 2 3 4} {set event_net($e)}] [lmap e {0 1 2 3 4} {set request($e)}] \
-  [list $seen_net $write_fire $blocked $bank_reset_net $seen_reset]] {
+  [list $seen_net $write_fire $blocked $bank_reset_net $seen_reset [pin_net $gate(0) CLK]] $domain_nets] {
   puts "load_count [$net getName] [loads $net]"
   if {[loads $net] > 8} {
     fail "[$net getName] has [loads $net] loads"
@@ -336,17 +342,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 proc nearest {insts place} {
-  set best ""
-  set best_distance 0
-  foreach inst $insts {
-    lassign [center $inst] x y
-    set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return [string map {\\ ""} [$best getName]]
+  return [string map {\\ ""} [[lindex [by_distance $insts $place] 0] getName]]
 }
 
 set chains [splice $chains [nearest $axi_flops $bank_center] [lmap e {0 1 2 3 4} {set flop($e)}]]

@@ -19,6 +19,9 @@ foreach pattern {counter_clear_* u_regs.counter_clear* u_counters.clear_seen*} {
 save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 1600 \
   $::env(REPORTS_DIR)/counter_clear.png
 
-# The corner of the die that holds the register bank and the counters
+# The corner of the die that holds the register bank and the counters, cells only
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/Metal1" visible true
 save_image -area {0 150 300 380} -width 1600 $::env(REPORTS_DIR)/counter_clear_detail.png
 exit
