@@ -196,28 +196,42 @@ eco-gds: $(ECO_RESULTS)/final.gds
 # stand-alone SDC of each mode, then the checks of the models, the SDC, the abstract, the Liberty readers and the
 # access from a chip top. Sign-off times the slow corner with 12% more capacitance than the kit's nominal extraction
 # and the fast corner with 12% less, so the views scale the flow's SPEF alike. Each openroad session loads one corner.
+# RELEASE=1.0 builds the released views from the flow's results. The flow stages keep the exported RESULTS_DIR, so
+# each view step and check is handed the results folder of the release it builds or checks.
+RELEASE := 1.1
+ifeq ($(RELEASE),1.1)
+VIEW_RESULTS := $(ECO_RESULTS)
+VIEWS := $(ECO_DIR)/views
+VIEW_LOGS := $(ECO_LOGS)
+else ifeq ($(RELEASE),1.0)
+VIEW_RESULTS := $(RESULTS)
 VIEWS := build/views
+VIEW_LOGS := $(LOGS)
+else
+$(error RELEASE is '$(RELEASE)', expected 1.1 or 1.0)
+endif
+VIEW_ENV := RESULTS_DIR=$(CURDIR)/$(VIEW_RESULTS) VIEWS_DIR=$(VIEWS)
 STA := sta -no_init -no_splash -exit
 VIEW_CHECKS := check-models check-sdc check-lef check-liberty check-access
 .PHONY: $(VIEW_CHECKS)
-views: $(RESULTS)/final.gds
+views: $(VIEW_RESULTS)/final.gds
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/checks
-	cp $(RESULTS)/final.gds $(VIEWS)/tupelo_mip.gds
-	cp $(RESULTS)/final.v $(VIEWS)/tupelo_mip.v
-	cp $(RESULTS)/final.spef $(VIEWS)/tupelo_mip.spef
+	mkdir -p $(VIEWS)/checks $(VIEW_LOGS)
+	cp $(VIEW_RESULTS)/final.gds $(VIEWS)/tupelo_mip.gds
+	cp $(VIEW_RESULTS)/final.v $(VIEWS)/tupelo_mip.v
+	cp $(VIEW_RESULTS)/final.spef $(VIEWS)/tupelo_mip.spef
 	grep -qx '\*C_UNIT 1 PF' $(VIEWS)/tupelo_mip.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(VIEWS)/tupelo_mip.spef > $(VIEWS)/tupelo_mip_slow.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(VIEWS)/tupelo_mip.spef > $(VIEWS)/tupelo_mip_fast.spef
 	for mode in func shift; do \
 	  for corner in slow typ fast; do \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/clock_arrivals.tcl 2>&1 \
-	      | tee $(LOGS)/views_arrivals_$${mode}_$$corner.log; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_ENV) $(OPENROAD) flow/clock_arrivals.tcl 2>&1 \
+	      | tee $(VIEW_LOGS)/views_arrivals_$${mode}_$$corner.log; \
 	  done; \
 	done
-	python3 flow/standalone_sdc.py $(VIEWS) 2>&1 | tee $(LOGS)/views_sdc.log
+	python3 flow/standalone_sdc.py $(VIEWS) 2>&1 | tee $(VIEW_LOGS)/views_sdc.log
 	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	  VIEW_CORNER=$$corner $(VIEW_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_LOGS)/views_$$corner.log; \
 	  python3 flow/liberty_supply.py $(VIEWS)/checks/tupelo_mip_$${corner}_timer.lib $(VIEWS)/tupelo_mip.lef \
 	    $(VIEWS)/tupelo_mip_$$corner.lib; \
 	done
@@ -229,10 +243,10 @@ views: $(RESULTS)/final.gds
 # MODEL_SLOW or MODEL_FAST names another Liberty file to check in place of a corner's model.
 check-models:
 	for corner in slow fast; do \
-	  PROBE_VIEW=block PROBE_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) tests/views/port_figures.tcl 2>&1 \
-	    | tee $(LOGS)/views_figures_block_$$corner.log; \
-	  PROBE_VIEW=model PROBE_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(STA) tests/views/port_figures.tcl 2>&1 \
-	    | tee $(LOGS)/views_figures_model_$$corner.log; \
+	  PROBE_VIEW=block PROBE_CORNER=$$corner $(VIEW_ENV) $(OPENROAD) tests/views/port_figures.tcl 2>&1 \
+	    | tee $(VIEW_LOGS)/views_figures_block_$$corner.log; \
+	  PROBE_VIEW=model PROBE_CORNER=$$corner $(VIEW_ENV) $(STA) tests/views/port_figures.tcl 2>&1 \
+	    | tee $(VIEW_LOGS)/views_figures_model_$$corner.log; \
 	done
 	python3 tests/views/check_models.py $(VIEWS) 2>&1 | tee $(VIEWS)/checks/check_models.txt
 
@@ -241,15 +255,15 @@ check-sdc:
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    for constraints in signoff standalone; do \
-	      SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SDC=$$constraints VIEWS_DIR=$(VIEWS) \
-	        $(OPENROAD) tests/views/worst_slack.tcl 2>&1 | tee $(LOGS)/views_slack_$${constraints}_$${mode}_$$corner.log; \
+	      SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SDC=$$constraints $(VIEW_ENV) \
+	        $(OPENROAD) tests/views/worst_slack.tcl 2>&1 | tee $(VIEW_LOGS)/views_slack_$${constraints}_$${mode}_$$corner.log; \
 	    done; \
 	  done; \
 	done
 	python3 tests/views/check_sdc.py $(VIEWS) 2>&1 | tee $(VIEWS)/checks/check_sdc.txt
 
 check-lef:
-	VIEWS_DIR=$(VIEWS) $(OPENROAD) tests/views/check_lef.tcl 2>&1 | tee $(VIEWS)/checks/check_lef.txt
+	$(VIEW_ENV) $(OPENROAD) tests/views/check_lef.tcl 2>&1 | tee $(VIEWS)/checks/check_lef.txt
 
 # Both models as OpenSTA and Yosys read them: no warning, the supplies as pg_pin groups and the die as the area.
 check-liberty:
@@ -258,7 +272,7 @@ check-liberty:
 # The abstract and the slow model in a top of their own, with every signal pin routed to the top's edge and the
 # chip's TopMetal2 grid on the supply pins. ACCESS_LEF names another abstract to test in place of the view.
 check-access:
-	VIEWS_DIR=$(VIEWS) $(OPENROAD) tests/views/chip_access.tcl 2>&1 | tee $(VIEWS)/checks/check_access.txt
+	$(VIEW_ENV) $(OPENROAD) tests/views/chip_access.tcl 2>&1 | tee $(VIEWS)/checks/check_access.txt
 
 final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
