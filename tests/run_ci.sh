@@ -26,11 +26,17 @@ step vectors python3 model/gen_cases.py --check
 step signoff_function signoff run signoff/tupelo_mip.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
 step four_state tests/xcheck/run.sh
 
+# RELEASE 1.1 FUNCTION
+step eco_sources make eco-sources
+step signoff_cc_function signoff run signoff/counter_clear.toml --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/signoff_cc_function
+
 # FLOW THROUGH PLACEMENT
 step flow make repair
 step floorplan_targets make check-floorplan
 step signoff_early make early
 
-grep -h "^SIGNOFF\|^figures" build/ci/signoff_function.log build/ci/signoff_early.log 2>/dev/null
+grep -h "^SIGNOFF\|^figures" build/ci/signoff_function.log build/ci/signoff_cc_function.log \
+  build/ci/signoff_early.log 2>/dev/null
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
