@@ -8,7 +8,9 @@ carries the AXI4-Lite slave, the clocks, the resets and scan. The core is a
 1.25:1 rectangle of 2,086.08 x 1,666.98 um inside a die of 2,106.24 x
 1,689.66 um, fixed at RTL freeze from the measured synthesis area. Figures are
 from release 1.0, the whole sign-off run r11 at commit 4e4c8b3, and from
-the views that ``make views`` built from it, unless a line says otherwise.
+the views that ``make views RELEASE=1.0`` built from it, unless a line says
+otherwise. Release 1.1 changes the register bank and keeps the boundary, and
+its differences are under Release 1.1.
 
 Clocks
 ------
@@ -201,9 +203,11 @@ the architecture.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into ``build/views``
-and then checks them. None of them is committed. When the flow results are
-current it reruns no flow stage, and it takes about five minutes.
+``make views RELEASE=1.0`` builds the views of release 1.0 from its final
+database into ``build/views`` and then checks them. None of them is
+committed. When the flow results are current it reruns no flow stage, and it
+takes about five minutes. Without ``RELEASE`` the target builds the views of
+release 1.1 (Release 1.1).
 
 =================  ================================================  ===========================
 view               content                                           file
@@ -380,6 +384,161 @@ supply straps because they are on the topmost obstructed layer, so a supply
 pin on a lower layer would be blocked. The abstract carries no antenna areas
 for its pins, so the chip's antenna check cannot see the gates behind the
 block's inputs. Each input drives one buffer inside the block.
+
+Release 1.1
+-----------
+
+Release 1.1 lets the chip's driver clear each event counter by writing to its
+address (the specification, Release 1.1: counters clear on write). It is made
+as an ECO on the routed database of release 1.0, which stays frozen. The ECO
+places its cells in free rows and reroutes the nets it touches, and it moves,
+resizes and removes no released cell. The boundary of the block is that of
+1.0, so the chip changes its driver, its timing models and its scan patterns,
+and nothing in its floorplan.
+
+What the chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five counters become clear on write. A write to a counter's address clears
+that counter, whatever its data and strobes, and is answered with OKAY. The
+other registers behave as in 1.0, and ``STATUS`` stays read-only.
+
+=======  ==================  ====  ===================
+address  name                1.0   1.1
+=======  ==================  ====  ===================
+0x0C     SAMPLE_COUNT        RO    RO, a write clears
+0x10     TILE_COUNT          RO    RO, a write clears
+0x14     REQ_STALL_COUNT     RO    RO, a write clears
+0x18     LOAD_STALL_COUNT    RO    RO, a write clears
+0x1C     RESULT_STALL_COUNT  RO    RO, a write clears
+=======  ==================  ====  ===================
+
+A driver that wrote these addresses under 1.0, for instance to zero every
+register at start-up, now clears the counters. A core reset still clears all
+of them.
+
+The driver measures an interval, such as a field, by reading a counter and then
+writing its address. The write transfers at ``aclk`` edge W, and the counter
+clears at the ``core_clk`` edge W + 1/2 that falls inside that ``aclk`` cycle.
+
+=================================  ============================================
+edge                               effect on the counter
+=================================  ============================================
+``aclk`` R, the read transfers     the read returns every event up to the core
+                                   edge before R
+``aclk`` W, the write transfers    the counter still counts
+``core_clk`` W + 1/2               the counter clears, and an event at this
+                                   edge is not counted
+``core_clk`` W + 1                 counting resumes, and a read that transfers
+                                   at W + 1 returns 0
+=================================  ============================================
+
+Every event from the core edge R to the core edge W + 1/2 is counted in
+neither interval. With R equal to W, two core cycles go uncounted. A read and a
+write issued in the same cycle to an idle slave do not transfer together,
+because the write ready is registered. The read transfers one ``aclk`` edge
+before the write, and four core cycles go uncounted. The read must transfer
+at or before W, because a later one returns the events from W + 1 on.
+
+Every view of 1.1 replaces its 1.0 counterpart. The timing models, the
+netlist, the SPEF and the stand-alone SDCs must be taken from 1.1 and the
+block timed again in the chip. The ECO adds paths from ``axi_awaddr``,
+``axi_awvalid`` and ``axi_wvalid`` to the new request flops and six sinks to
+the clock trees (five on ``aclk``, one on ``core_clk``), and its hold buffers
+and rerouting can move other arcs by a few picoseconds. The GDS of 1.1
+replaces 1.0's in the chip's layout. The files keep the names of 1.0
+(``tupelo_mip.lef``, ``tupelo_mip_slow.lib`` and so on) and the cell is still
+``tupelo_mip``, so the chip must replace the 1.0 files, not add to them.
+
+The ECO adds six scan flops. The five request flops join the ``aclk`` part of
+the chain that holds the register bank, and ``clear_seen`` joins a chain beside
+the counters, so those two chains are five and one flops longer than in 1.0
+and no lockup latch is added. The chip's ATPG patterns must be generated again
+from the 1.1 netlist.
+
+==================================  ==================  ==================
+figure                              1.0 (r11)           1.1
+==================================  ==================  ==================
+scan flops over eight chains        4,583               pending
+flops per chain                     572 to 574          pending
+``core_clk`` insertion, slow, mean  2.153 ns            pending
+``aclk`` insertion, slow, mean      2.352 ns            pending
+``core_clk`` insertion, fast, mean  0.967 ns            pending
+``aclk`` insertion, fast, mean      0.999 ns            pending
+==================================  ==================  ==================
+
+What the chip need not change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the same in 1.1 as in 1.0, and the release 1.1 sign-off
+configuration (``signoff/counter_clear.toml``) holds the ports, pins, pin
+order, outline, placement and clock tree of 1.1 to 1.0's routed database:
+
+* the ports, their edges, layers and places, and the pin-order file
+* the outline (die 2,106.24 x 1,689.66 um) and the shape of the LEF abstract
+  and its obstructions
+* the TopMetal1 supply straps, so the chip's TopMetal2 grid and the 459 and 448
+  feed points assumed under Supply stay as they are
+* the block's place in the chip floorplan
+* the abutting DVE transform block, whose pin order and 3.5 ns stream budgets
+  are unchanged
+* the clocks, resets, modes and constraints (``constraints/func.sdc`` and
+  ``constraints/shift.sdc``), and the memory test, which stays the chip's
+
+Building and checking the views of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stages (``make eco-final`` and ``make eco-gds``) write the final
+database of 1.1 to ``build/counter_clear/results``. ``make views`` builds the
+1.1 views from there into ``build/counter_clear/views``, with the scripts,
+steps and corners of 1.0 (Hand-off views), and runs the same five checks with
+the same tolerances. Each step and check reads the views and the final
+database of 1.1, and the logs go to ``build/counter_clear/logs``. The
+reference pins of the stand-alone SDCs are chosen again from the 1.1 clock
+arrivals.
+
+==============================  ===========================================  =======================
+view                            built from                                   checked by
+==============================  ===========================================  =======================
+GDS                             ``final.gds`` of 1.1, merged with the        sign-off of 1.1 (DRC,
+                                kit's cells and the macro                    LVS)
+LEF and pin-order file          the 1.1 database, slow session               lef, access
+Liberty, slow and fast          the 1.1 database with the corner SPEF, one   models, liberty, access
+                                session per corner
+netlist                         ``final.v`` of 1.1                           models, access (ports)
+SPEF, nominal and per corner    ``final.spef`` of 1.1, the corner copies     models, sdc
+                                scaled by 1.12 and 0.88
+stand-alone SDC, model SDC      ``constraints/func.sdc`` and                 sdc, models
+                                ``constraints/shift.sdc`` with the 1.1
+                                arrivals
+==============================  ===========================================  =======================
+
+We also compare the LEF and the pin-order file of 1.1 with those of 1.0
+byte for byte, since the chip keeps its floorplan on the strength of them.
+
+The rows marked pending are filled in from the first ``make views`` on the
+1.1 database, which had not been built when these notes were written.
+
+============  ===========================================  =======================
+check         result on 1.0 (r11)                          result on 1.1
+============  ===========================================  =======================
+models        within 0.23 ps at both corners, the fast     pending
+              model at least 1.445 ns faster
+sdc           within 0.91 ps in both modes at slow and     pending
+              fast
+lef           407 signal pins, 449 macros and rows under   pending
+              the obstructions, 27 ``VDD`` and 28 ``VSS``
+              shapes on their straps
+liberty       both models read without a warning           pending
+access        407 of 407 nets routed, 0 violations, 459    pending
+              and 448 supply vias
+LEF and pins  (reference)                                  pending
+against 1.0
+============  ===========================================  =======================
+
+``make views RELEASE=1.0`` still builds the 1.0 views into ``build/views``.
+On the r11 database it passed all five checks with the figures of the left
+column, and every view it wrote was identical to the release's.
 
 Not checked
 -----------
