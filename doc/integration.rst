@@ -182,8 +182,8 @@ The block has full scan in eight chains, with ``scan_in[7:0]`` and
 ``scan_out[7:0]`` on the left edge. In shift, ``scan_en`` and ``test_mode`` are
 high and both clocks run at 25 MHz. In functional operation both controls are
 low. The scan ports are budgeted at 4.0 ns in and out against ``core_clk``. A
-chain changes clock domain only through a lockup latch. Each chain holds 572 to
-574 flip-flops (4,583 over eight). The macros are disabled while
+chain changes clock domain only through a lockup latch. Each chain holds 572 or
+573 flip-flops (4,583 over eight). The macros are disabled while
 ``scan_en`` is high, and shifting does not touch their contents.
 
 The chains are stitched by location after global placement. The block is timed
@@ -443,29 +443,44 @@ at or before W, because a later one returns the events from W + 1 on.
 Every view of 1.1 replaces its 1.0 counterpart. The timing models, the
 netlist, the SPEF and the stand-alone SDCs must be taken from 1.1 and the
 block timed again in the chip. The ECO adds paths from ``axi_awaddr``,
-``axi_awvalid`` and ``axi_wvalid`` to the new request flops and six sinks to
-the clock trees (five on ``aclk``, one on ``core_clk``), and its hold buffers
-and rerouting can move other arcs by a few picoseconds. The GDS of 1.1
-replaces 1.0's in the chip's layout. The files keep the names of 1.0
+``axi_awvalid`` and ``axi_wvalid`` to the new request flops, puts an OR gate
+between each counter event and its clock-gate enable, and adds six sinks to
+the clock trees (five on ``aclk``, one on ``core_clk``). Some port figures
+therefore move by more than 0.1 ns (Building and checking the views of 1.1).
+The GDS of 1.1 replaces 1.0's in the chip's layout. The files keep the names of 1.0
 (``tupelo_mip.lef``, ``tupelo_mip_slow.lib`` and so on) and the cell is still
 ``tupelo_mip``, so the chip must replace the 1.0 files, not add to them.
 
-The ECO adds six scan flops. The five request flops join the ``aclk`` part of
-the chain that holds the register bank, and ``clear_seen`` joins a chain beside
-the counters, so those two chains are five and one flops longer than in 1.0
-and no lockup latch is added. The chip's ATPG patterns must be generated again
-from the 1.1 netlist.
+The ECO adds six scan flops, all in chain 1, which grows from 573 to 579 flops.
+The five request flops join its ``aclk`` part, ahead of its lockup latch, and
+``clear_seen`` joins its ``core_clk`` part beside the counters, so no lockup
+latch is added. The chip's ATPG patterns must be generated again from the 1.1
+netlist.
 
-==================================  ==================  ==================
-figure                              1.0 (r11)           1.1
-==================================  ==================  ==================
-scan flops over eight chains        4,583               pending
-flops per chain                     572 to 574          pending
-``core_clk`` insertion, slow, mean  2.153 ns            pending
-``aclk`` insertion, slow, mean      2.352 ns            pending
-``core_clk`` insertion, fast, mean  0.967 ns            pending
-``aclk`` insertion, fast, mean      0.999 ns            pending
-==================================  ==================  ==================
+The clock insertion changes little. It is given as in Clocks, from the clock
+pin to the register clock pins under the conditions of the timing models,
+macros left out.
+
+==========  ======  =====================================  =====================================
+clock       corner  1.0, mean (first, last)                1.1, mean (first, last)
+==========  ======  =====================================  =====================================
+core_clk    slow    2.153 ns (2.034, 2.321)                2.154 ns (1.689, 2.321)
+aclk        slow    2.352 ns (2.347, 2.363)                2.355 ns (2.348, 2.364)
+core_clk    fast    0.967 ns (0.918, 1.088)                0.968 ns (0.811, 1.088)
+aclk        fast    0.999 ns (0.997, 1.003)                1.000 ns (0.997, 1.003)
+==========  ======  =====================================  =====================================
+
+The earliest ``core_clk`` register of 1.1 is ``clear_seen``, 0.35 ns ahead
+of every released register at the slow corner. It is inside the block, and
+the clock-tree paths of the models, which include the macro branch, are
+unchanged by it.
+
+The stand-alone SDCs of 1.1 count the port budgets from other reference pins,
+``u_pyramid.g_level[2].g_line[0].entry[20]$_DFF_PN0_/CLK`` for ``core_clk``
+and ``u_regs.axi_rdata[12]$_DFFE_PN0P_/CLK`` for ``aclk``, within 0.46 ps of
+the mean register arrival at every corner. The means with the sign-off driver
+are 2.428, 1.540 and 1.050 ns for ``core_clk`` and 2.401, 1.499 and 1.015 ns
+for ``aclk`` at the slow, typical and fast corners.
 
 What the chip need not change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -513,28 +528,48 @@ stand-alone SDC, model SDC      ``constraints/func.sdc`` and                 sdc
                                 arrivals
 ==============================  ===========================================  =======================
 
-We also compare the LEF and the pin-order file of 1.1 with those of 1.0
-byte for byte, since the chip keeps its floorplan on the strength of them.
+We also compare the LEF and the pin-order file of 1.1 with those of 1.0,
+since the chip keeps its floorplan on the strength of them, and both are
+identical byte for byte. The figures below are from the views of the ECO's
+final database before the 1.1 sign-off run, and ``make views`` must be run
+again if the ECO is.
 
-The rows marked pending are filled in from the first ``make views`` on the
-1.1 database, which had not been built when these notes were written.
-
-============  ===========================================  =======================
+============  ===========================================  ===========================================
 check         result on 1.0 (r11)                          result on 1.1
-============  ===========================================  =======================
-models        within 0.23 ps at both corners, the fast     pending
-              model at least 1.445 ns faster
-sdc           within 0.91 ps in both modes at slow and     pending
-              fast
-lef           407 signal pins, 449 macros and rows under   pending
+============  ===========================================  ===========================================
+models        within 0.23 ps at both corners, the fast     within 0.22 ps at both corners, the fast
+              model at least 1.445 ns faster               model at least 1.445 ns faster
+sdc           within 0.91 ps in both modes at slow and     within 0.45 ps in both modes at slow and
+              fast                                         fast
+lef           407 signal pins, 449 macros and rows under   the same
               the obstructions, 27 ``VDD`` and 28 ``VSS``
               shapes on their straps
-liberty       both models read without a warning           pending
-access        407 of 407 nets routed, 0 violations, 459    pending
+liberty       both models read without a warning           the same
+access        407 of 407 nets routed, 0 violations, 459    the same
               and 448 supply vias
-LEF and pins  (reference)                                  pending
-against 1.0
-============  ===========================================  =======================
+============  ===========================================  ===========================================
+
+Of the 626 port figures of the models, 40 move by more than 10 ps at the slow
+corner between 1.0 and 1.1. They are on the AXI ports, on ``load_valid``,
+``req_valid`` and ``req_data[106]``, whose paths now pass the OR gate at a
+counter's clock gate, and on the ports of scan chains 1 and 2. The largest of
+each kind are below. The hold times fall, so the chip's hold checks on these
+inputs must be run again with the 1.1 models.
+
+=================  ===============  ============  ============  ============  ============
+port               figure           1.0 slow, ns  1.1 slow, ns  change slow,  change fast,
+                                                                ps            ps
+=================  ===============  ============  ============  ============  ============
+``axi_awaddr[3]``  setup time       -0.0225       0.1783        +201          +66
+``axi_awaddr[3]``  hold time        1.3137        1.0861        -228          -79
+``axi_awvalid``    setup time       0.7907        0.8940        +103          +35
+``axi_wvalid``     setup time       0.7444        0.8528        +108          +36
+``axi_araddr[4]``  setup time       1.2841        1.3673        +83           +25
+``load_valid``     hold time        0.8417        0.6497        -192          -78
+``req_valid``      setup time       1.4028        1.5253        +122          +62
+``req_data[106]``  setup time       1.6274        1.7513        +124          +62
+``axi_awready``    clock to output  3.0234        2.9484        -75           -22
+=================  ===============  ============  ============  ============  ============
 
 ``make views RELEASE=1.0`` still builds the 1.0 views into ``build/views``.
 On the r11 database it passed all five checks with the figures of the left
