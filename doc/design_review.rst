@@ -156,3 +156,73 @@ Cases that held
 * The macro read path, the gather, the channel exits, the pin edges, the
   12-cycle latency and the power and IR estimate closed on the recomputed
   numbers.
+
+Release 1.1 review
+------------------
+
+The plan of the counter clear (the specification, Release 1.1) was reviewed
+before the ECO, from the requirements and the plan alone, with the proposed
+RTL of the register bank and the counters. The review worked the write, the
+reads, the clock gate's latch and both reset registers edge by edge, and ran
+the cases in a zero-delay simulation of the proposed RTL. It found no case in
+which a write clears its counter twice or not at all, and four faults of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Events at every core edge, and a read and a clearing write of
+       ``REQ_STALL_COUNT`` that transfer at W. The read returns the events up
+       to W - 1/2, the event at W is counted and then cleared at W + 1/2, and
+       the event at W + 1/2 is dropped. The plan said only that the event at
+       the clear edge is lost, and "the value before the clear" can be read
+       as the value just before W + 1/2.
+     - medium
+     - The plan and the interface specification state the reads exactly: a
+       read at W returns the events up to W - 1/2, the events at W and
+       W + 1/2 are reported by no read, and a read at W + 1 returns 0.
+     - Bench run ``axi_order``, its clear cases with an event at every edge,
+       read at W, W + 1 and W + 3.
+   * - C2
+     - ``aresetn`` is sampled low at W, at which a counter write transfers.
+       The request flop is set at W and cleared by the asynchronous reset
+       just after it. Whether the clear is gone before W + 1/2 depends on the
+       reset net and the clear arc of 32 bits' worth of logic, which no timing
+       check covers, so a late reset could clear or half-clear a counter.
+     - low
+     - The counters also block the clears while the bank's registered reset
+       is low, so the discard rests on a path from the reset register that
+       sign-off times like any other ``aclk`` to ``core_clk`` path. The
+       gate is one ``nand2b``.
+     - Bench run ``axi_reset``, AXI resets sampled at W (write discarded) and
+       at W + 1 (clear stands). Sign-off timing of the ECO in run r12.
+   * - C3
+     - The interface specification still listed the counters as read-only,
+       cleared only by a core reset, with writes to read-only addresses
+       ignored. A read at W + 1 after a clear returns 0 where it predicted
+       the running count.
+     - medium
+     - The interface specification gives release 1.1's register types and
+       an ordering case for each outcome of the clear, the resets included.
+     - Interface specification, Ordering cases. Bench runs ``axi_order``,
+       ``core_reset`` and ``axi_reset``.
+   * - C4
+     - The outcome of a write just after an AXI reset ends was not stated.
+       With ``aresetn`` sampled high at A, the first write transfers at A + 2
+       and clears at A + 5/2, and no request is left from the reset.
+     - low
+     - Stated in the plan and the interface specification.
+     - Bench run ``axi_reset``, a clear written in the first cycle after an
+       AXI reset.
+
+The review had not checked the loads that the change puts on the buffered
+``axi_awaddr[4:2]`` nets. The ECO script counts the loads of every net that it
+touches and stops above the kit's fanout limit of 8. The most loaded address
+net carries 6, and sign-off's fanout check passes on the ECO in run r12.
