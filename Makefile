@@ -134,7 +134,9 @@ build/%/results/final.gds: build/%/results/final.odb
 
 # RELEASE 1.1: COUNTERS CLEAR ON WRITE
 # An ECO on release 1.0's routed database. The patches in eco/counter_clear change a copy of the sources in
-# build/counter_clear/src, which is synthesised as the reference for equivalence. The ECO stages start from the
+# build/counter_clear/src, which is synthesised again. The reference for equivalence (1_synth.v) is release 1.0's
+# synthesized netlist with the cones of the changed registers taken from that synthesis, because the new synthesis
+# restructures the filter's multipliers past what the equivalence check decides. The ECO stages start from the
 # released 6_6_eco.odb, before fill, and leave the released build untouched.
 ECO := counter_clear
 ECO_DIR := build/$(ECO)
@@ -150,12 +152,12 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/synth/objects
 
 eco-sources_inputs := $(RTL) $(wildcard tb/*.s* tb/*.v tb/cells/*.v model/*.py) $(ECO_PATCHES) eco/$(ECO)/design_json.py
-eco-synth_inputs := $(eco-sources_inputs) $(SDC) flow/config.mk
+eco-synth_inputs := $(eco-sources_inputs) $(SDC) flow/config.mk $(RESULTS)/1_synth.v eco/$(ECO)/reference.py
 eco-patch_inputs := $(RESULTS)/6_6_eco.odb $(ECO_RESULTS)/1_synth.v $(RESULTS)/scan_chains.txt \
   eco/$(ECO)/counter_clear.tcl flow/common.tcl $(SDC)
 eco-repair_inputs := $(ECO_RESULTS)/7_1_counter_clear.odb eco/$(ECO)/repair.tcl flow/extract.tcl flow/common.tcl $(SDC)
 eco-final_inputs := $(ECO_RESULTS)/7_2_counter_clear_repair.odb eco/$(ECO)/finish.tcl flow/common.tcl $(SDC)
-$(STAMPS)/eco-synth.sha256: | $(ECO_DIR)/design.json
+$(STAMPS)/eco-synth.sha256: | $(ECO_DIR)/design.json $(RESULTS)/1_synth.odb
 $(STAMPS)/eco-patch.sha256: | $(RESULTS)/6_6_eco.odb $(ECO_RESULTS)/1_synth.v
 $(STAMPS)/eco-repair.sha256: | $(ECO_RESULTS)/7_1_counter_clear.odb
 $(STAMPS)/eco-final.sha256: | $(ECO_RESULTS)/7_2_counter_clear_repair.odb
@@ -175,7 +177,10 @@ $(ECO_RESULTS)/1_synth.v: $(STAMPS)/eco-synth.sha256
 	$(ECO_ORFS) clean_synth
 	VERILOG_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	  $(ECO_DIR)/design.json | sed 's|\([^ ]*\)|$(CURDIR)/\1|g')" $(ECO_ORFS) synth
-	cp $(ECO_DIR)/synth/results/1_2_yosys.v $@
+	cp $(ECO_DIR)/synth/results/1_2_yosys.v $(ECO_RESULTS)/resynthesized.v
+	python3 eco/$(ECO)/reference.py $(RESULTS)/1_synth.v $(ECO_RESULTS)/resynthesized.v $@ \
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	  | tee $(ECO_LOGS)/1_reference.log
 
 eco-patch: $(ECO_RESULTS)/7_1_counter_clear.odb
 $(ECO_RESULTS)/7_1_counter_clear.odb: $(STAMPS)/eco-patch.sha256
