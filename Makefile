@@ -196,6 +196,13 @@ $(ECO_RESULTS)/final.odb: $(STAMPS)/eco-final.sha256
 
 eco-gds: $(ECO_RESULTS)/final.gds
 
+# RELEASE 1.1 MUTANTS
+# One mutant of each new line of the counter clear, each on its own build of the patched bench, since sign-off's
+# draw over the whole design may miss them. Fails when the unmutated bench fails or a mutant survives.
+.PHONY: eco-mutants
+eco-mutants: $(ECO_DIR)/design.json
+	eco/$(ECO)/mutants/run.sh 2>&1 | tee $(ECO_LOGS)/mutants.log
+
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
 # stand-alone SDC of each mode, then the checks of the models, the SDC, the abstract, the Liberty readers and the

@@ -1,0 +1,11 @@
+--- a/rtl/event_counters.sv
++++ b/rtl/event_counters.sv
+@@ -41,7 +41,7 @@
+     else
+       clear_seen <= |counter_clear;
+ 
+-  assign clear = clear_seen ? '0 : counter_clear;
++  assign clear = counter_clear;
+ 
+   for (genvar e = 0; e < EVENTS; e++) begin : g_counter
+     logic        counter_clk;

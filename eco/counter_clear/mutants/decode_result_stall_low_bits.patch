@@ -1,0 +1,11 @@
+--- a/rtl/axi_regs.sv
++++ b/rtl/axi_regs.sv
+@@ -104,7 +104,7 @@
+   assign counter_hit[1] = axi_awaddr[7:2] == TILE_COUNT_WORD;
+   assign counter_hit[2] = axi_awaddr[7:2] == REQ_STALL_COUNT_WORD;
+   assign counter_hit[3] = axi_awaddr[7:2] == LOAD_STALL_COUNT_WORD;
+-  assign counter_hit[4] = axi_awaddr[7:2] == RESULT_STALL_COUNT_WORD;
++  assign counter_hit[4] = axi_awaddr[4:2] == RESULT_STALL_COUNT_WORD[2:0];
+ 
+   always_ff @(posedge aclk or negedge rst_n)
+     if (!rst_n)
