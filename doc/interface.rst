@@ -58,9 +58,12 @@ Bottom-edge pin order, left to right: ``load_data[0]`` to ``load_data[127]``,
 Registers
 ---------
 
-Addresses are byte addresses; every register is 32 bits. Unused bits read 0.
-Writes to read-only or unmapped addresses are ignored, reads of unmapped
-addresses return 0, and every response is OKAY.
+Addresses are byte addresses, and every register is 32 bits. Unused bits read
+0. Writes to read-only or unmapped addresses are ignored, reads of unmapped
+addresses return 0, and every response is OKAY. The table describes release
+1.1, in which the event counters are of type WC: any write to a counter's
+address clears it. The write data and ``axi_wstrb`` are ignored for a WC
+register, so a write with no strobe set clears it too.
 
 =======  ==================  ====  ========  ===============================================================
 address  name                type  reset     fields
@@ -70,16 +73,22 @@ address  name                type  reset     fields
 0x08     STATUS              RO    0         [0] TILE_RESIDENT, [1] LOADING, [2] BUILT (waiting to commit),
                                              [3] LAST_SEEN (a last request waits for the commit), [4] ROLE
                                              of the resident tile
-0x0C     SAMPLE_COUNT        RO    0         requests transferred
-0x10     TILE_COUNT          RO    0         tiles committed
-0x14     REQ_STALL_COUNT     RO    0         cycles with req_valid high, req_ready low and a tile resident
-0x18     LOAD_STALL_COUNT    RO    0         cycles with load_valid high and load_ready low
-0x1C     RESULT_STALL_COUNT  RO    0         cycles with res_valid high and res_ready low
+0x0C     SAMPLE_COUNT        WC    0         requests transferred
+0x10     TILE_COUNT          WC    0         tiles committed
+0x14     REQ_STALL_COUNT     WC    0         cycles with req_valid high, req_ready low and a tile resident
+0x18     LOAD_STALL_COUNT    WC    0         cycles with load_valid high and load_ready low
+0x1C     RESULT_STALL_COUNT  WC    0         cycles with res_valid high and res_ready low
 =======  ==================  ====  ========  ===============================================================
 
-Counters are 32 bits, wrap, and clear only on a core reset. LOADING is set
-from the transfer of a tile's first quad to its build edge (Q + 26), and BUILT
-from the build edge to the commit edge.
+Counters are 32 bits and wrap. A core reset clears every counter, and a write
+clears one. Edges are counted in ``aclk`` cycles from the edge W at which the
+write transfers, so W + 1 is the next ``aclk`` edge and W + 1/2 is the
+``core_clk`` edge between them. The counter clears at W + 1/2. An event at that
+edge is not counted, and counting resumes at W + 1. In release 1.0 (commit
+4e4c8b3) the counters are read-only and clear only on a core reset.
+
+LOADING is set from the transfer of a tile's first quad to its build edge
+(Q + 26), and BUILT from the build edge to the commit edge.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -88,9 +97,9 @@ The slave takes one write and one read at a time.
 
 * A write needs both ``axi_awvalid`` and ``axi_wvalid``. ``axi_awready`` and
   ``axi_wready`` rise together for one cycle once both are valid and no write
-  response is pending, so address and data transfer at the same edge W. The
-  register changes at W, under ``axi_wstrb``, and ``axi_bvalid`` rises after W
-  and stays until ``axi_bready``.
+  response is pending, so address and data transfer at the same edge W. A
+  control register changes at W, under ``axi_wstrb``, and a counter clears at
+  W + 1/2. ``axi_bvalid`` rises after W and stays until ``axi_bready``.
 * A read: ``axi_arready`` is high while no read response is pending. The read
   data is sampled at the edge at which the address transfers, and ``axi_rvalid``
   rises after it and stays until ``axi_rready``.
@@ -110,12 +119,31 @@ write to LOD_BIAS or LEVEL_CLAMP at aclk edge W   a request that transfers at co
 while requests are in flight                      E >= W - 2, the old one otherwise (the value is read in the lod stage)
 AXI read and write of one register at one edge    the read returns the old value
 counter read while counting                       the value counts every event up to the core edge before the address transfer
+counter write at W with an event at every edge    the counter is 0 after W + 1/2, and the event at W + 1/2 is lost. Every
+                                                  event from W + 1 on is counted, so the write clears exactly once
+counter write at W with no event at W + 1/2       the counter clears all the same
+counter read whose address transfers at W         the value before the clear
+counter read at W + 1                             0
+counter read at W + 2 or later                    the events from W + 1 on
+write to STATUS, LOD_BIAS, LEVEL_CLAMP or an      no counter changes, and STATUS stays read-only
+unmapped address
 core reset alone in mid-traffic                   transfers at the edge that samples ``core_rst_n`` low are discarded;
-                                                  readies and ``res_valid`` fall after it; results in flight are lost
+                                                  readies and ``res_valid`` fall after it; results in flight are lost;
+                                                  every counter is 0 from that edge on
+counter write with ``core_rst_n`` sampled low     nothing happens: the counters are held at 0 and no clear is left
+at W and at W + 1/2                               pending
+counter write at W with ``core_rst_n`` first      the counter clears at W + 1, and an event at W + 1 is not counted
+sampled high at W + 1/2
+counter write at the edge that first samples      the counter clears at W + 1/2 as usual
+``core_rst_n`` high
 first transfer after the core reset ends          ``load_ready`` rises one edge after the edge that samples
                                                   ``core_rst_n`` high; the first quad starts a tile with role 0
 AXI reset alone in mid-traffic                    the slave drops its pending responses and readies; bias and clamp
                                                   return to 0 and 0x50 and the core uses them at once
+counter write at the edge that samples            discarded, as every write at that edge is, and the counter keeps
+``aresetn`` low                                   counting
+``aresetn`` sampled low at W + 1 or later,        the clear at W + 1/2 stands, and the counter counts on from W + 1
+after a counter write at W
 first transfer after the AXI reset ends           ``axi_arready`` rises one aclk edge after the edge that samples
                                                   ``aresetn`` high; ``axi_awready``/``axi_wready`` follow the write rule
 result port held low                              results wait in the queue in order; ``req_ready`` falls when 13 are
