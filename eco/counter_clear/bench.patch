@@ -115,7 +115,7 @@
      read_counts = counts_before;
      read_status = status_before;
      axi_arvalid = 1'b0;
-@@ -718,6 +760,132 @@
+@@ -718,6 +760,138 @@
        fail($sformatf("STATUS reads %h, expected %h", data, expected));
    endtask
  
@@ -136,6 +136,12 @@
 +  logic [3:0]  clear_strobe [5] = '{4'h0, 4'hF, 4'h1, 4'h8, 4'h6};
 +  string       counter_name [5] = '{"SAMPLE_COUNT", "TILE_COUNT", "REQ_STALL_COUNT", "LOAD_STALL_COUNT",
 +                                    "RESULT_STALL_COUNT"};
++
++  function automatic string read_at(int delay);
++    if (delay == 0)
++      return "read at W";
++    return $sformatf("read at W + %0d", delay);
++  endfunction
 +
 +  // A write to a counter address at aclk edge W and one read of that counter,
 +  // read_delay aclk cycles after W (after the AXI reset for the AXI cases).
@@ -248,7 +254,7 @@
    task automatic program_segment(int segment);
      write_register(LOD_BIAS, 32'(segment_bias[segment]));
      write_register(LEVEL_CLAMP, 32'(segment_clamp[segment]));
-@@ -891,12 +1059,15 @@
+@@ -891,12 +1065,15 @@
      check_register(LEVEL_CLAMP, 32'(segment_clamp[1]));
      check_counters();
      check_status(5'b00000);
@@ -266,7 +272,7 @@
      if (first_quad_after_release != release_edge + 2)
        fail($sformatf("first quad after the core reset at edge %0d, release sampled at edge %0d",
                       first_quad_after_release, release_edge));
-@@ -906,6 +1077,23 @@
+@@ -906,6 +1083,23 @@
      wait_segments_done(2);
      check_counters();
  
@@ -290,7 +296,7 @@
      // a second reset with the reset register bypassed
      test_mode = 1'b1;
      wait_cycles(2);
-@@ -1010,6 +1198,31 @@
+@@ -1010,6 +1204,31 @@
      if (stall_cycles != stalls_before)
        fail("the core stalled during the AXI reset");
  
@@ -322,7 +328,7 @@
      wait_segments_done(4);
      check_counter(0);
      finish_run();
-@@ -1242,13 +1455,73 @@
+@@ -1242,13 +1461,73 @@
      wait_cycles(10);
      check_status(5'b10101);
      check_counters();
@@ -368,10 +374,10 @@
 +    wait_cycles(30);
 +    for (int delay = 0; delay < 4; delay++)
 +      if (delay != 2) begin
-+        clear_case($sformatf("stall at every edge, read at W + %0d", delay), REQ_STALL_COUNT, clear_data[delay],
-+                   clear_strobe[delay], delay, PLAIN, CLEAR_AT_HALF, 1);
-+        clear_case($sformatf("stall at every edge, read at W + %0d", delay), RESULT_STALL_COUNT,
-+                   clear_data[delay + 1], clear_strobe[delay + 1], delay, PLAIN, CLEAR_AT_HALF, 1);
++        clear_case({"stall at every edge, ", read_at(delay)}, REQ_STALL_COUNT, clear_data[delay], clear_strobe[delay],
++                   delay, PLAIN, CLEAR_AT_HALF, 1);
++        clear_case({"stall at every edge, ", read_at(delay)}, RESULT_STALL_COUNT, clear_data[delay + 1],
++                   clear_strobe[delay + 1], delay, PLAIN, CLEAR_AT_HALF, 1);
 +      end
 +    res_ready = 1'b1;
 +    wait_cycles(20);
@@ -392,13 +398,13 @@
 +    wait_cycles(10);
 +    for (int delay = 0; delay < 4; delay++)
 +      if (delay != 2)
-+        clear_case($sformatf("load stall at every edge, read at W + %0d", delay), LOAD_STALL_COUNT,
-+                   clear_data[delay + 2], clear_strobe[delay], delay, PLAIN, CLEAR_AT_HALF, 1);
++        clear_case({"load stall at every edge, ", read_at(delay)}, LOAD_STALL_COUNT, clear_data[(delay + 2) % 5],
++                   clear_strobe[delay], delay, PLAIN, CLEAR_AT_HALF, 1);
 +    check_counters();
      finish_run();
    endtask
  
-@@ -1398,6 +1671,8 @@
+@@ -1398,6 +1677,8 @@
    initial begin
      counts = '{default: 0};
      counts_before = '{default: 0};
