@@ -115,7 +115,7 @@
      read_counts = counts_before;
      read_status = status_before;
      axi_arvalid = 1'b0;
-@@ -718,6 +760,138 @@
+@@ -718,6 +760,139 @@
        fail($sformatf("STATUS reads %h, expected %h", data, expected));
    endtask
  
@@ -240,7 +240,8 @@
 +                       expect_event ? "an" : "no"));
 +      if (read_delay == 1 && !axi_case && value !== 32'd0)
 +        fail($sformatf("clear case %s: the read at W + 1 returned %0d", label, value));
-+      outcome = $sformatf("cleared from %0d at W + %0s", clear_from[index], expect_clear == CLEAR_AT_HALF ? "1/2" : "1");
++      outcome = $sformatf("cleared from %0d at W + %0s", clear_from[index],
++                          expect_clear == CLEAR_AT_HALF ? "1/2" : "1");
 +      if (clear_dropped[index])
 +        outcome = {outcome, " with its event lost"};
 +    end
@@ -254,7 +255,7 @@
    task automatic program_segment(int segment);
      write_register(LOD_BIAS, 32'(segment_bias[segment]));
      write_register(LEVEL_CLAMP, 32'(segment_clamp[segment]));
-@@ -891,12 +1065,15 @@
+@@ -891,12 +1066,15 @@
      check_register(LEVEL_CLAMP, 32'(segment_clamp[1]));
      check_counters();
      check_status(5'b00000);
@@ -272,7 +273,7 @@
      if (first_quad_after_release != release_edge + 2)
        fail($sformatf("first quad after the core reset at edge %0d, release sampled at edge %0d",
                       first_quad_after_release, release_edge));
-@@ -906,6 +1083,23 @@
+@@ -906,6 +1084,23 @@
      wait_segments_done(2);
      check_counters();
  
@@ -296,7 +297,7 @@
      // a second reset with the reset register bypassed
      test_mode = 1'b1;
      wait_cycles(2);
-@@ -1010,6 +1204,31 @@
+@@ -1010,6 +1205,31 @@
      if (stall_cycles != stalls_before)
        fail("the core stalled during the AXI reset");
  
@@ -328,7 +329,7 @@
      wait_segments_done(4);
      check_counter(0);
      finish_run();
-@@ -1242,13 +1461,73 @@
+@@ -1242,13 +1462,73 @@
      wait_cycles(10);
      check_status(5'b10101);
      check_counters();
@@ -404,7 +405,7 @@
      finish_run();
    endtask
  
-@@ -1398,6 +1677,8 @@
+@@ -1398,6 +1678,8 @@
    initial begin
      counts = '{default: 0};
      counts_before = '{default: 0};

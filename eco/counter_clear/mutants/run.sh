@@ -4,7 +4,8 @@ cd "$(dirname "$0")/../../.."
 
 source=${1:-build/counter_clear/src}
 work=build/counter_clear/mutants
-runs=(workload decode core_reset axi_reset backpressure commit_stall gapped extremes axi_order last_early latency13 random)
+runs=(workload decode core_reset axi_reset backpressure commit_stall gapped extremes axi_order last_early
+  latency13 random)
 period_ns=8.695
 parallel=3
 
