@@ -1,6 +1,6 @@
 --- a/model/tupelo_model.py
 +++ b/model/tupelo_model.py
-@@ -269,3 +269,103 @@
+@@ -269,3 +269,105 @@
          if request.last:
              tile += 1
      return results
@@ -89,6 +89,8 @@
 +     dict(writes={W: 0x0C}, reads={W + 6: 0x0C}, core_reset=range(W - 2, W + 3)), {W + 6: 2}),
 +    ("a core reset that ends between the two edges clears at W + 1",
 +     dict(writes={W: 0x0C}, reads={W + 6: 0x0C}, core_reset=range(W - 4, W + 1)), {W + 6: 3}),
++    ("a write at the edge that first samples the core reset high clears at W + 1/2",
++     dict(writes={W: 0x0C}, reads={W + 6: 0x0C}, core_reset=range(W - 4, W)), {W + 6: 4}),
 +    ("a core reset clears every counter",
 +     dict(reads={W + 2: 0x1C, W + 6: 0x10}, core_reset={W}), {W + 2: 0, W + 6: 4}),
 +    ("a write at the edge that samples aresetn low is discarded",
