@@ -406,3 +406,163 @@ port stimulus that we could find separates them from the design:
 
 They stay listed here as survivors; a later bench that can tell them apart
 will be added if one is found.
+
+Release 1.1: counter clear
+--------------------------
+
+Release 1.1 clears an event counter when its address is written (the
+specification, Release 1.1: counters clear on write). The released bench,
+model and vectors are not edited. Their changes are patches in
+``eco/counter_clear/`` (``bench.patch``, ``model.patch``), which
+``make eco-sources`` applies with the RTL change to the copy in
+``build/counter_clear/src``. The ECO's sign-off configuration runs that copy of
+the bench on that copy of the RTL, and the bench still reads the released
+``tests/cases/``.
+
+Bench
+~~~~~
+
+The bench's counts follow the interface specification. A counter write that
+transfers at ``aclk`` edge W clears the bench's count at the first of the
+core edges W + 1/2 and W + 1 at which the core is out of reset, and the event
+at that edge is not counted. A write at the edge that samples ``aresetn`` low
+is dropped. Every counter read in every run is compared with these counts, so
+a clear that the design makes where the bench expects none, or the reverse,
+fails wherever the counter is next read.
+
+Each clear case writes one counter with its own data and strobes and reads it
+back, at W, at W + 1, at W + 3 or just after an AXI reset. It then checks
+three things:
+
+* the read against the bench's counts,
+* a read at W + 1 against 0,
+* the edge of the clear and whether an event fell on it, against what the
+  case names. A case whose traffic did not set up the event it claims fails
+  here rather than passing quietly.
+
+Each case prints one line, for example::
+
+    clear case stall at every edge, read at W + 3: RESULT_STALL_COUNT written 80000000/6 at edge 1799, cleared from 23 at W + 1/2 with its event lost, read at edge 1805 returns 4
+
+The sign-off command allows twelve runs and the release uses all of them, so
+the cases are phases of the three runs where they belong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - ``+test=``
+     - clear cases
+   * - ``axi_order``
+     - With a built tile waiting and requests paused: writes to ``STATUS``
+       (which reads back unchanged), to ``LOD_BIAS`` with no strobe, to 0x20
+       and to the 15 unmapped words that differ from a counter's word in
+       address bit 5, 6 or 7, none of which may clear a counter. Each counter
+       cleared with its clock gate closed, ``TILE_COUNT`` read at W and the
+       others at W + 1, three of them at an unaligned address. Then an event at
+       every edge: ``SAMPLE_COUNT`` with requests at full rate,
+       ``REQ_STALL_COUNT`` and ``RESULT_STALL_COUNT`` with ``res_ready`` held
+       low, and ``LOAD_STALL_COUNT`` with the next tile offered behind a built
+       one, each read at W, W + 1 and W + 3. ``TILE_COUNT`` with the tile's
+       last request, and so its commit, placed at W + 1/2.
+   * - ``core_reset``
+     - One write to each counter inside the 40-cycle reset, which clears
+       nothing. A ``LOAD_STALL_COUNT`` write whose W + 1/2 is the edge that
+       samples ``core_rst_n`` high, with a quad offered, so the counter clears
+       at W + 1 and the load stall at that edge is lost. Then ten short resets,
+       two for each counter, that end at W and at W + 1/2 with a quad offered
+       in the first cycle after them.
+   * - ``axi_reset``
+     - After 30 cycles with ``res_ready`` low, so that every counter holds a
+       count: ten AXI resets, two for each counter, sampled low at W (the
+       write is discarded) and at W + 1 (the clear stands), with the counter
+       read in the first cycle after the release. A clear offered during an
+       AXI reset, which transfers at the second ``aclk`` edge after the
+       release and clears.
+
+The exactly-once rule is shown under events at every edge, where the read at
+W + 3 returns 4 and a second clear at W + 1 would give 3. Only the load stall
+can have an event at the first edge after a core reset, so the reset cases of
+the other four counters show the clear edge but not a lost event.
+
+The three runs now take 2,297 (``axi_order``), 1,489 (``core_reset``) and
+705 (``axi_reset``) core cycles, against 1,519, 1,243 and 689 in release 1.0.
+All twelve runs take about 0.5 s in sign-off's bench check.
+
+Model
+~~~~~
+
+``model.patch`` adds the counters and their clear to the model, one core edge
+at a time, with both resets given as the level that their registers sample.
+Twelve ordering cases, each with its stimulus and the reads that the
+specification fixes, are checked by ``check_counter_clear()``, which
+``model/gen_cases.py`` runs with the other model checks before it writes or
+compares the vectors.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws its mutants over the whole design and may miss the few new
+lines, so ``make eco-mutants`` runs ``eco/counter_clear/mutants/run.sh``. It
+checks the model, builds the patched bench with Verilator as
+``tb/run_bench.sh`` does and runs all twelve runs, then does the same for
+each patch in ``eco/counter_clear/mutants/``. Each patch changes one new line
+of the patched copy:
+
+* each request's decode (a wrong word, an inverted compare, stuck at 0, a
+  word outside the map, and a compare of address bits 4 to 2 alone),
+* the request flop's else branch (it holds) and its reset (lost, or all ones),
+* the ``clear_seen`` flop (stuck at 0, its reset lost) and its OR (an AND),
+* the clear gating (removed, or inverted),
+* the clock-gate enable (the clear left out, or the ungated request used),
+* the counter's clear (lost, or holding the count).
+
+A mutant is caught when a run fails or hangs. The runner fails when the
+unmutated bench fails, when a patch does not apply or build, and when a
+mutant survives. At first the compare of address bits 4 to 2 survived,
+because no write went to an alias of a counter's word. The writes to the 15
+unmapped words in ``axi_order`` were added for it.
+
+The runner must also fail on a bad bench. At commit 3474cdc, in a scratch copy
+of the patched sources, we turned the checks of the clear cases and of the counter reads into
+plain prints. The runner then passed the unmutated bench, reported 15 of the
+17 mutants as survivors and exited with 1. The two it still caught (the
+counter's clear lost, and the ungated request in the enable) show through the
+release's own read-back of ``SAMPLE_COUNT`` after a write to it in
+``axi_order``, which expects 0.
+
+Figures
+~~~~~~~
+
+The sign-off figures below are from ``signoff run --only
+lock,design,bench,coverage,mutants`` on the ECO configuration at commit
+0d1b723, and ``make eco-mutants`` ran at the same commit. The gate-level run
+was made at commit 3474cdc, whose bench and RTL differ from 0d1b723 only in
+the wrapping of one line.
+
+===================================  =====================================  ========================================
+figure                               result                                 run
+===================================  =====================================  ========================================
+bench, twelve runs                   all pass, 0.46 s together              sign-off at 0d1b723
+coverage                             100% of 652 lines, 100% of 237         sign-off at 0d1b723
+                                     branches
+sign-off mutants, all modules        26 of 30 (3 proved equivalent,         sign-off at 0d1b723
+                                     1 set aside)
+sign-off mutants, control logic      19 of 20 (1 proved equivalent,         sign-off at 0d1b723
+                                     1 set aside)
+own mutants of the new lines         17 of 17                               ``make eco-mutants`` at 0d1b723
+own mutants, clear checks off        2 of 17, and the runner fails          ``run.sh`` on a scratch copy at 3474cdc
+gate level, synthesised netlist      twelve runs pass from three random     ``signoff run --only gatesim`` on a
+                                     starts and from all ones               temporary copy of the ECO configuration
+                                                                            at 3474cdc
+===================================  =====================================  ========================================
+
+Sign-off's draw held one mutant of the new lines, a stuck address bit in the
+``LOAD_STALL_COUNT`` decode, which ``axi_reset`` caught. Its five survivors
+are the five of release 1.0 listed under Mutants. The lock check had no lock
+to compare in this checkout.
+
+The gate-level run used the ECO's synthesised netlist (``make eco-synth``)
+with the routed database left out of the configuration, because the ECO has
+no routed database yet. The final netlist was therefore not simulated, and the
+check ends in an error for it.
