@@ -4,8 +4,8 @@
      else
        clear_seen <= |counter_clear;
  
--  assign clear = clear_seen ? '0 : counter_clear;
-+  assign clear = clear_seen ? counter_clear : '0;
+-  assign clear = (clear_seen || !bank_reset_n) ? '0 : counter_clear;
++  assign clear = (clear_seen || !bank_reset_n) ? counter_clear : '0;
  
    for (genvar e = 0; e < EVENTS; e++) begin : g_counter
      logic        counter_clk;

@@ -4,8 +4,8 @@
      else
        clear_seen <= |counter_clear;
  
--  assign clear = clear_seen ? '0 : counter_clear;
-+  assign clear = counter_clear;
+-  assign clear = (clear_seen || !bank_reset_n) ? '0 : counter_clear;
++  assign clear = !bank_reset_n ? '0 : counter_clear;
  
    for (genvar e = 0; e < EVENTS; e++) begin : g_counter
      logic        counter_clk;
