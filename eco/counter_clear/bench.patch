@@ -255,7 +255,18 @@
    task automatic program_segment(int segment);
      write_register(LOD_BIAS, 32'(segment_bias[segment]));
      write_register(LEVEL_CLAMP, 32'(segment_clamp[segment]));
-@@ -891,12 +1066,15 @@
+@@ -857,7 +1032,9 @@
+   bit res_pattern = 1'b0;
+ 
+   task automatic run_core_reset();
+-    int reset_edge;
++    int          reset_edge;
++    int          read_edge;
++    logic [31:0] value;
+     start_bench();
+     queue_tile(0, 0, 0);
+     begin_segment(0);
+@@ -891,12 +1068,15 @@
      check_register(LEVEL_CLAMP, 32'(segment_clamp[1]));
      check_counters();
      check_status(5'b00000);
@@ -273,7 +284,7 @@
      if (first_quad_after_release != release_edge + 2)
        fail($sformatf("first quad after the core reset at edge %0d, release sampled at edge %0d",
                       first_quad_after_release, release_edge));
-@@ -906,6 +1084,23 @@
+@@ -906,6 +1086,52 @@
      wait_segments_done(2);
      check_counters();
  
@@ -294,10 +305,39 @@
 +    wait_cycles(20);
 +    check_counters();
 +
++    // Both resets end at the same aclk edge A with a quad offered. The request
++    // flops leave reset with clear_seen low, and the load stall at A + 1/2 must
++    // still be counted.
++    core_rst_n = 1'b0;
++    aresetn = 1'b0;
++    wait_cycles(4);
++    queue_tile(0, 0, 0);
++    aclk_slot();
++    @(tick);
++    core_rst_n = 1'b1;
++    aresetn = 1'b1;
++    aclk_slot();
++    axi_araddr = LOAD_STALL_COUNT;
++    axi_arvalid = 1'b1;
++    axi_rready = 1'b1;
++    finish_read(LOAD_STALL_COUNT, value, read_edge);
++    if (axi_release_edge != release_edge)
++      fail($sformatf("core reset released at edge %0d, AXI reset at edge %0d", release_edge, axi_release_edge));
++    if (first_quad_after_release != release_edge + 2)
++      fail($sformatf("first quad after both resets at edge %0d, release sampled at edge %0d",
++                     first_quad_after_release, release_edge));
++    if (read_counts[3] != 1)
++      fail($sformatf("the case needs one load stall before the read, the bench counts %0d", read_counts[3]));
++    if (value !== read_counts[3])
++      fail($sformatf("LOAD_STALL_COUNT reads %0d after both resets, expected %0d", value, read_counts[3]));
++    $display("reset case both resets end at edge %0d: a quad waits at A + 1/2, %s read at edge %0d returns %0d",
++             release_edge, counter_name[3], read_edge, value);
++    check_counters();
++
      // a second reset with the reset register bypassed
      test_mode = 1'b1;
      wait_cycles(2);
-@@ -1010,6 +1205,31 @@
+@@ -1010,6 +1236,31 @@
      if (stall_cycles != stalls_before)
        fail("the core stalled during the AXI reset");
  
@@ -329,7 +369,7 @@
      wait_segments_done(4);
      check_counter(0);
      finish_run();
-@@ -1242,13 +1462,73 @@
+@@ -1242,13 +1493,73 @@
      wait_cycles(10);
      check_status(5'b10101);
      check_counters();
@@ -405,7 +445,7 @@
      finish_run();
    endtask
  
-@@ -1398,6 +1678,8 @@
+@@ -1398,6 +1709,8 @@
    initial begin
      counts = '{default: 0};
      counts_before = '{default: 0};
