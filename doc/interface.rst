@@ -146,6 +146,8 @@ counter write at the edge that samples            discarded, as every write at t
 after a counter write at W
 first transfer after the AXI reset ends           ``axi_arready`` rises one aclk edge after the edge that samples
                                                   ``aresetn`` high; ``axi_awready``/``axi_wready`` follow the write rule
+both resets end at the same edge A (both first    no counter is cleared. The counters count from A + 1/2, so a load
+sampled high at ``aclk`` edge A)                  stall at A + 1/2, before ``load_ready`` rises, is counted
 result port held low                              results wait in the queue in order; ``req_ready`` falls when 13 are
                                                   in flight or queued; nothing is dropped
 ================================================  =======================================================================
