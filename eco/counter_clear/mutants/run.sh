@@ -71,8 +71,22 @@ for patch in eco/counter_clear/mutants/*.patch; do
 done
 wait
 
-caught=0
+# EQUIVALENT BY REASONING
+# A mutant listed here may survive without failing the runner. The list rests on an argument, not a proof, so a
+# listed mutant that a run catches, or a name without a patch, fails the runner until the list is corrected.
+declare -A equivalent=()
 status=0
+while read -r name reason; do
+  [ -n "$name" ] || continue
+  equivalent[$name]=$reason
+  if [ ! -f "eco/counter_clear/mutants/$name.patch" ]; then
+    echo "$name is listed as equivalent but has no patch"
+    status=1
+  fi
+done < eco/counter_clear/mutants/equivalent.txt
+
+caught=0
+listed=0
 for name in "${mutants[@]}"; do
   result=$(cat "$work/$name/result")
   case "$result" in
@@ -80,12 +94,21 @@ for name in "${mutants[@]}"; do
       printf '%-30s %s does not apply\n' "$name" "$result"
       status=1 ;;
     "")
-      printf '%-30s survived\n' "$name"
-      status=1 ;;
+      if [ -n "${equivalent[$name]+listed}" ]; then
+        printf '%-30s survived, equivalent by reasoning (not proved)\n' "$name"
+        listed=$((listed + 1))
+      else
+        printf '%-30s survived\n' "$name"
+        status=1
+      fi ;;
     *)
       printf '%-30s caught by %s\n' "$name" "$result"
-      caught=$((caught + 1)) ;;
+      caught=$((caught + 1))
+      if [ -n "${equivalent[$name]+listed}" ]; then
+        echo "$name is listed as equivalent but was caught"
+        status=1
+      fi ;;
   esac
 done
-echo "caught $caught of ${#mutants[@]}"
+echo "caught $caught of ${#mutants[@]}, $listed survived as equivalent by reasoning (not proved)"
 exit "$status"
