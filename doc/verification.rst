@@ -471,7 +471,9 @@ the cases are phases of the three runs where they belong.
        samples ``core_rst_n`` high, with a quad offered, so the counter clears
        at W + 1 and the load stall at that edge is lost. Then ten short resets,
        two for each counter, that end at W and at W + 1/2 with a quad offered
-       in the first cycle after them.
+       in the first cycle after them. Last, both resets end at the same
+       ``aclk`` edge A with a quad offered, and ``LOAD_STALL_COUNT`` must hold
+       the load stall at A + 1/2 (see below).
    * - ``axi_reset``
      - After 30 cycles with ``res_ready`` low, so that every counter holds a
        count: ten AXI resets, two for each counter, sampled low at W (the
@@ -485,9 +487,23 @@ W + 3 returns 4 and a second clear at W + 1 would give 3. Only the load stall
 can have an event at the first edge after a core reset, so the reset cases of
 the other four counters show the clear edge but not a lost event.
 
-The three runs now take 2,297 (``axi_order``), 1,489 (``core_reset``) and
+The case in which both resets end at one edge needs its own setup. Every run
+starts with both resets, but the bench releases ``core_rst_n`` half an
+``aclk`` cycle before ``aresetn``. ``clear_seen`` then samples the request
+flops at A while the bank reset still blocks them, so a request that their
+reset left set is taken as seen. When both are first sampled high at edge A, the
+core's first edge out of reset is A + 1/2. There ``clear_seen`` is still 0,
+the request flops hold whatever their reset gave them, and ``load_ready`` is
+still low, so a waiting quad makes a load stall. With the flops reset to 0 the
+stall is counted and the read at A + 2 returns 1. With the flops reset to all
+ones every counter clears at A + 1/2, the stall is lost and the read returns
+0. The run prints one line::
+
+    reset case both resets end at edge 1469: a quad waits at A + 1/2, LOAD_STALL_COUNT read at edge 1473 returns 1
+
+The three runs now take 2,297 (``axi_order``), 1,533 (``core_reset``) and
 705 (``axi_reset``) core cycles, against 1,519, 1,243 and 689 in release 1.0.
-All twelve runs take about 0.5 s in sign-off's bench check.
+All twelve runs take about 0.6 s in sign-off's bench check.
 
 Model
 ~~~~~
@@ -519,9 +535,45 @@ of the patched copy:
 
 A mutant is caught when a run fails or hangs. The runner fails when the
 unmutated bench fails, when a patch does not apply or build, and when a
-mutant survives. At first the compare of address bits 4 to 2 survived,
-because no write went to an alias of a counter's word. The writes to the 15
-unmapped words in ``axi_order`` were added for it.
+mutant survives that is not on the list below. At first the compare of
+address bits 4 to 2 survived, because no write went to an alias of a
+counter's word. The writes to the 15 unmapped words in ``axi_order`` were
+added for it. Once the bank reset gated the clears, the request flops reset
+to all ones survived too, because every run released the core reset half an
+``aclk`` cycle before the AXI reset. The case of both resets ending at one
+edge in ``core_reset`` was added for it.
+
+``eco/counter_clear/mutants/equivalent.txt`` lists the mutants that we argue
+no functional input can tell apart from the design, one a line with the
+mutant's name and the argument in one sentence. The runner still builds and
+runs every listed mutant. One that survives is reported as ``survived,
+equivalent by reasoning (not proved)`` and does not fail the runner. One that
+a run catches, or a listed name without a patch, fails it, so the list must be
+corrected when the argument no longer holds. The list rests on reasoning only.
+No formal equivalence check was run on it.
+
+The list holds one mutant, ``request_reset_lost``, in which the request flops
+lose their asynchronous reset. The argument runs as follows.
+
+* With ``test_mode`` low the slave's reset is a flop on ``aclk``, so it
+  changes only just after an ``aclk`` edge.
+* While the slave is in reset, ``write_ready`` is held low, so the mutant's
+  flops load 0 at every ``aclk`` edge. At power-up this happens at the first
+  ``aclk`` edge in reset, and until then the design's flops are unknown too.
+* The only request that the mutant keeps and the design drops comes from a
+  write at the edge E that samples ``aresetn`` low. It is high from E to
+  E + 1, and both core edges that see it (E + 1/2 and E + 1) see the bank
+  reset low, so it clears nothing.
+* Its only trace is ``clear_seen``, which the mutant sets at E + 1/2 and
+  E + 1. It is 0 again from E + 3/2, and the next request can start at E + 3
+  at the earliest (reset first sampled high at E + 1, first write at E + 3).
+
+With ``test_mode`` high, ``aresetn`` drives the slave's flops directly. A low
+pulse that starts after a counter write at W and ends before W + 1/2 then
+separates the two, because the design drops the request and the mutant clears
+the counter at W + 1/2. No clock edge samples such a pulse, ``test_mode`` is
+meant for the scan modes, and the interface specification gives no outcome
+for it, so the bench does not drive it.
 
 The runner must also fail on a bad bench. At commit 3474cdc, in a scratch copy
 of the patched sources, we turned the checks of the clear cases and of the counter reads into
@@ -534,23 +586,27 @@ release's own read-back of ``SAMPLE_COUNT`` after a write to it in
 Figures
 ~~~~~~~
 
-The sign-off figures below are from ``signoff run --only
-lock,design,bench,coverage,mutants`` on the ECO configuration at commit
-0d1b723, and ``make eco-mutants`` ran at the same commit. The gate-level run
-was made at commit 3474cdc, whose bench and RTL differ from 0d1b723 only in
-the wrapping of one line.
+The sign-off figures below are from ``signoff run
+signoff/counter_clear.toml --only design,bench,coverage,mutants -j 6`` at
+commit a95838f, after ``make eco-sources``, and ``make eco-mutants`` ran at
+the same commit. The lock check was not part of that run. The gate-level run
+was made at commit 3474cdc, before the bank reset blocked the clears and
+before the case of both resets ending at one edge, and it was not repeated on
+the current RTL and bench.
 
 ===================================  =====================================  ========================================
 figure                               result                                 run
 ===================================  =====================================  ========================================
-bench, twelve runs                   all pass, 0.46 s together              sign-off at 0d1b723
-coverage                             100% of 652 lines, 100% of 237         sign-off at 0d1b723
+bench, twelve runs                   all pass, 0.64 s together              sign-off at a95838f
+coverage                             100% of 652 lines, 100% of 237         sign-off at a95838f
                                      branches
-sign-off mutants, all modules        26 of 30 (3 proved equivalent,         sign-off at 0d1b723
+sign-off mutants, all modules        26 of 30 (3 proved equivalent,         sign-off at a95838f
                                      1 set aside)
-sign-off mutants, control logic      19 of 20 (1 proved equivalent,         sign-off at 0d1b723
+sign-off mutants, control logic      19 of 20 (1 proved equivalent,         sign-off at a95838f
                                      1 set aside)
-own mutants of the new lines         17 of 17                               ``make eco-mutants`` at 0d1b723
+own mutants of the new lines         16 of 17 caught, and                   ``make eco-mutants`` at a95838f
+                                     ``request_reset_lost`` survived as
+                                     equivalent by reasoning (not proved)
 own mutants, clear checks off        2 of 17, and the runner fails          ``run.sh`` on a scratch copy at 3474cdc
 gate level, synthesised netlist      twelve runs pass from three random     ``signoff run --only gatesim`` on a
                                      starts and from all ones               temporary copy of the ECO configuration
@@ -559,8 +615,7 @@ gate level, synthesised netlist      twelve runs pass from three random     ``si
 
 Sign-off's draw held one mutant of the new lines, a stuck address bit in the
 ``LOAD_STALL_COUNT`` decode, which ``axi_reset`` caught. Its five survivors
-are the five of release 1.0 listed under Mutants. The lock check had no lock
-to compare in this checkout.
+are the five of release 1.0 listed under Mutants.
 
 The gate-level run used the ECO's synthesised netlist (``make eco-synth``)
 with the routed database left out of the configuration, because the ECO has
