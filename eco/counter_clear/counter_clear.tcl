@@ -228,6 +228,43 @@ set gate_or [new_cell sg13g2_or2_1 counter_clear_any_or $counter_center]
 connect $gate_or [list A $partial B $request(4) X $any_request]
 
 set core_flops [by_distance [concat {*}[lmap e {0 1 2 3 4} {set bits($e)}]] $counter_center]
+
+# clear_seen hangs on the nearest register leaf of the core tree. The leaf of the counters' clock gates is balanced
+# to reach the gates early, ahead of their own delay, and clocked a register 0.35 ns ahead of the others. A leaf is
+# followed up through its buffers to the clock port, or to a clock gate, which rules it out.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+    }
+    if {[string match {sg13g2_*lgcp*} [[$driver getMaster] getName]]} {
+      return gate
+    }
+    set net [pin_net $driver A]
+  }
+  return unknown
+}
+set register_leaves {}
+set leaf_source [dict create]
+foreach inst [$block getInsts] {
+  if {![string match {sg13g2_*df*} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  if {![dict exists $leaf_source [$net getName]]} {
+    dict set leaf_source [$net getName] [clock_source $net]
+  }
+  if {[dict get $leaf_source [$net getName]] eq "core_clk"} {
+    lappend register_leaves $inst
+  }
+}
+set seen_clock [free_net [by_distance $register_leaves $counter_center] CLK]
+
 set seen_net [new_net u_counters.clear_seen]
 set seen_flop [new_cell sg13g2_sdfrbpq_1 {u_counters.clear_seen$_DFF_PN0_} $counter_center]
 
@@ -243,11 +280,8 @@ foreach iterm [$seen_reset getITerms] {
     }
   }
 }
-connect $seen_flop [list CLK [pin_net $gate(0) CLK] RESET_B $seen_reset SCE [free_net $core_flops SCE] \
+connect $seen_flop [list CLK $seen_clock RESET_B $seen_reset SCE [free_net $core_flops SCE] \
   D $any_request Q $seen_net]
-if {[loads [pin_net $gate(0) CLK]] > 8} {
-  fail "clock leaf [[pin_net $gate(0) CLK] getName] is over the fanout limit"
-}
 
 # The bank's reset blocks the clears as well as clear_seen, so that the core times it as data. It is taken from the
 # bank flop nearest to the counters.
@@ -294,7 +328,7 @@ puts "counter_clear_cells_added [llength $added]"
 
 # Every released net that the change loads, and every new one, stays within the kit's fanout limit of 8.
 foreach net [concat $tapped [lmap e {0 1 2 3 4} {set event_net($e)}] [lmap e {0 1 2 3 4} {set request($e)}] \
-  [list $seen_net $write_fire $blocked $bank_reset_net $seen_reset [pin_net $gate(0) CLK]] $domain_nets] {
+  [list $seen_net $write_fire $blocked $bank_reset_net $seen_reset] $domain_nets] {
   puts "load_count [$net getName] [loads $net]"
   if {[loads $net] > 8} {
     fail "[$net getName] has [loads $net] loads"
