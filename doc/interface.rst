@@ -122,7 +122,8 @@ counter read while counting                       the value counts every event u
 counter write at W with an event at every edge    the counter is 0 after W + 1/2, and the event at W + 1/2 is lost. Every
                                                   event from W + 1 on is counted, so the write clears exactly once
 counter write at W with no event at W + 1/2       the counter clears all the same
-counter read whose address transfers at W         the value before the clear
+counter read whose address transfers at W         the events up to W - 1/2, as for any read; the event at W is counted
+                                                  and then cleared, so the events at W and W + 1/2 reach no read
 counter read at W + 1                             0
 counter read at W + 2 or later                    the events from W + 1 on
 write to STATUS, LOD_BIAS, LEVEL_CLAMP or an      no counter changes, and STATUS stays read-only
