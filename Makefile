@@ -198,10 +198,15 @@ eco-gds: $(ECO_RESULTS)/final.gds
 
 # RELEASE 1.1 MUTANTS
 # One mutant of each new line of the counter clear, each on its own build of the patched bench, since sign-off's
-# draw over the whole design may miss them. Fails when the unmutated bench fails or a mutant survives.
-.PHONY: eco-mutants
+# draw over the whole design may miss them. Fails when the unmutated bench fails or a mutant survives, unless it is
+# listed as equivalent and its SymbiYosys proof passes. eco-proof runs that proof alone (MUTANT names another patch).
+MUTANT ?= request_reset_lost
+.PHONY: eco-mutants eco-proof
 eco-mutants: $(ECO_DIR)/design.json
 	eco/$(ECO)/mutants/run.sh 2>&1 | tee $(ECO_LOGS)/mutants.log
+
+eco-proof: $(ECO_DIR)/design.json
+	eco/$(ECO)/proof/run.sh $(MUTANT) 2>&1 | tee $(ECO_LOGS)/proof_$(MUTANT).log
 
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the

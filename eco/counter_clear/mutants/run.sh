@@ -71,9 +71,9 @@ for patch in eco/counter_clear/mutants/*.patch; do
 done
 wait
 
-# EQUIVALENT BY REASONING
-# A mutant listed here may survive without failing the runner. The list rests on an argument, not a proof, so a
-# listed mutant that a run catches, or a name without a patch, fails the runner until the list is corrected.
+# EQUIVALENT MUTANTS
+# A listed mutant may survive when the proof in eco/counter_clear/proof shows it equivalent in functional mode. A
+# listed mutant that a run catches, whose proof does not pass, or a name without a patch fails the runner.
 declare -A equivalent=()
 status=0
 while read -r name reason; do
@@ -95,8 +95,13 @@ for name in "${mutants[@]}"; do
       status=1 ;;
     "")
       if [ -n "${equivalent[$name]+listed}" ]; then
-        printf '%-30s survived, equivalent by reasoning (not proved)\n' "$name"
-        listed=$((listed + 1))
+        if eco/counter_clear/proof/run.sh "$name" "$source" > "$work/$name/proof.log" 2>&1; then
+          printf '%-30s survived, proved equivalent in functional mode\n' "$name"
+          listed=$((listed + 1))
+        else
+          printf '%-30s survived, and its equivalence proof did not pass (%s)\n' "$name" "$work/$name/proof.log"
+          status=1
+        fi
       else
         printf '%-30s survived\n' "$name"
         status=1
@@ -110,5 +115,5 @@ for name in "${mutants[@]}"; do
       fi ;;
   esac
 done
-echo "caught $caught of ${#mutants[@]}, $listed survived as equivalent by reasoning (not proved)"
+echo "caught $caught of ${#mutants[@]}, $listed survived and proved equivalent in functional mode"
 exit "$status"
