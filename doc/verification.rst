@@ -543,14 +543,14 @@ to all ones survived too, because every run released the core reset half an
 ``aclk`` cycle before the AXI reset. The case of both resets ending at one
 edge in ``core_reset`` was added for it.
 
-``eco/counter_clear/mutants/equivalent.txt`` lists the mutants that we argue
-no functional input can tell apart from the design, one a line with the
-mutant's name and the argument in one sentence. The runner still builds and
-runs every listed mutant. One that survives is reported as ``survived,
-equivalent by reasoning (not proved)`` and does not fail the runner. One that
-a run catches, or a listed name without a patch, fails it, so the list must be
-corrected when the argument no longer holds. The list rests on reasoning only.
-No formal equivalence check was run on it.
+``eco/counter_clear/mutants/equivalent.txt`` lists the mutants that no
+functional input can tell apart from the design, one a line with the mutant's
+name and the argument in one sentence. The runner still builds and runs every
+listed mutant. One that survives is then handed to the proof in
+``eco/counter_clear/proof`` and is reported as ``survived, proved equivalent
+in functional mode`` only when the proof passes. One that a run catches, one
+whose proof does not pass, and a listed name without a patch each fail the
+runner.
 
 The list holds one mutant, ``request_reset_lost``, in which the request flops
 lose their asynchronous reset. The argument runs as follows.
@@ -568,17 +568,38 @@ lose their asynchronous reset. The argument runs as follows.
   E + 1. It is 0 again from E + 3/2, and the next request can start at E + 3
   at the earliest (reset first sampled high at E + 1, first write at E + 3).
 
-With ``test_mode`` high, ``aresetn`` drives the slave's flops directly. A low
-pulse that starts after a counter write at W and ends before W + 1/2 then
-separates the two, because the design drops the request and the mutant clears
-the counter at W + 1/2. No clock edge samples such a pulse, ``test_mode`` is
-meant for the scan modes, and the interface specification gives no outcome
-for it, so the bench does not drive it.
+The proof (``make eco-proof``) puts two copies of the cut side by side in one
+SymbiYosys miter: both reset synchronizers, ``axi_regs`` and
+``event_counters`` with the clock-gate model, one copy patched with the
+mutant. One formal step is half a ``core_clk`` cycle, and ``aclk`` rises with
+every other ``core_clk`` edge. ``test_mode`` and ``scan_en`` are tied low.
+Each copy starts from any state of its own, and the only assumption is that
+both reset ports are low at the first edge. After that the reset ports, every
+AXI input and the core's events and status are free, shared by both copies,
+and no AXI protocol is assumed. The AXI outputs, the bias, the level clamp and
+all five counter values are compared at every step. Both engines must pass:
+k-induction (yices) closes at depth 7, and ``abc pdr`` in about two minutes,
+so the proof is unbounded. It was seen to fail on two mutants that the bench
+catches: ``request_reset_ones`` fails at step 7 on both resets ending at one
+``aclk`` edge with a commit at A + 1/2, and ``clear_seen_reset_lost`` at step
+17 on a write whose W + 1/2 is the first core edge out of reset. Both are
+cases of the bench.
 
-The runner must also fail on a bad bench. At commit 3474cdc, in a scratch copy
-of the patched sources, we turned the checks of the clear cases and of the counter reads into
-plain prints. The runner then passed the unmutated bench, reported 15 of the
-17 mutants as survivors and exited with 1. The two it still caught (the
+The proof does not cover ``test_mode`` high. There ``aresetn`` drives the
+slave's flops directly, and a low pulse that starts after a counter write at
+W and ends before W + 1/2 separates the two, because the design drops the
+request and the mutant clears the counter at W + 1/2. The miter with
+``test_mode`` tied high fails at step 11 on such a pulse. No clock edge
+samples it, ``test_mode`` is meant for the scan modes, and the interface
+specification gives no outcome for it, so the bench does not drive it. The
+proof also leaves out the gate-level netlists, and it uses the bench's model
+of the clock-gate cell.
+
+The runner must also fail on a bad bench. At commit dd31850, in a scratch copy
+of the patched sources, we turned the eleven ``fail`` calls of the clear
+cases, of the counter reads and of the case of both resets into plain
+``$display`` calls. The runner then passed the unmutated bench, reported 15 of
+the 17 mutants as survivors and exited with 1. The two it still caught (the
 counter's clear lost, and the ungated request in the enable) show through the
 release's own read-back of ``SAMPLE_COUNT`` after a write to it in
 ``axi_order``, which expects 0.
