@@ -8,9 +8,9 @@ carries the AXI4-Lite slave, the clocks, the resets and scan. The core is a
 1.25:1 rectangle of 2,086.08 x 1,666.98 um inside a die of 2,106.24 x
 1,689.66 um, fixed at RTL freeze from the measured synthesis area. Figures are
 from release 1.0, the whole sign-off run r11 at commit 4e4c8b3, and from
-the views that ``make views RELEASE=1.0`` built from it, unless a line says
-otherwise. Release 1.1 changes the register bank and keeps the boundary, and
-its differences are under Release 1.1.
+the views built from it, unless a line says otherwise. Release 1.1 changes
+the register bank and keeps the boundary, and its differences, with the
+figures of run r12, are under Release 1.1.
 
 Clocks
 ------
@@ -403,16 +403,17 @@ The five counters become clear on write. A write to a counter's address clears
 that counter, whatever its data and strobes, and is answered with OKAY. The
 other registers behave as in 1.0, and ``STATUS`` stays read-only.
 
-=======  ==================  ====  ===================
+=======  ==================  ====  ====
 address  name                1.0   1.1
-=======  ==================  ====  ===================
-0x0C     SAMPLE_COUNT        RO    RO, a write clears
-0x10     TILE_COUNT          RO    RO, a write clears
-0x14     REQ_STALL_COUNT     RO    RO, a write clears
-0x18     LOAD_STALL_COUNT    RO    RO, a write clears
-0x1C     RESULT_STALL_COUNT  RO    RO, a write clears
-=======  ==================  ====  ===================
+=======  ==================  ====  ====
+0x0C     SAMPLE_COUNT        RO    WC
+0x10     TILE_COUNT          RO    WC
+0x14     REQ_STALL_COUNT     RO    WC
+0x18     LOAD_STALL_COUNT    RO    WC
+0x1C     RESULT_STALL_COUNT  RO    WC
+=======  ==================  ====  ====
 
+WC means that the register reads as before and that any write clears it.
 A driver that wrote these addresses under 1.0, for instance to zero every
 register at start-up, now clears the counters. A core reset still clears all
 of them.
@@ -459,27 +460,22 @@ netlist.
 
 The clock insertion changes little. It is given as in Clocks, from the clock
 pin to the register clock pins under the conditions of the timing models,
-macros left out.
+macros left out. The six new registers arrive inside the 1.0 range.
 
 ==========  ======  =====================================  =====================================
 clock       corner  1.0, mean (first, last)                1.1, mean (first, last)
 ==========  ======  =====================================  =====================================
-core_clk    slow    2.153 ns (2.034, 2.321)                2.154 ns (1.689, 2.321)
-aclk        slow    2.352 ns (2.347, 2.363)                2.355 ns (2.348, 2.364)
-core_clk    fast    0.967 ns (0.918, 1.088)                0.968 ns (0.811, 1.088)
+core_clk    slow    2.153 ns (2.034, 2.321)                2.154 ns (2.034, 2.321)
+aclk        slow    2.352 ns (2.347, 2.363)                2.354 ns (2.348, 2.364)
+core_clk    fast    0.967 ns (0.918, 1.088)                0.968 ns (0.918, 1.088)
 aclk        fast    0.999 ns (0.997, 1.003)                1.000 ns (0.997, 1.003)
 ==========  ======  =====================================  =====================================
 
-The earliest ``core_clk`` register of 1.1 is ``clear_seen``, 0.35 ns ahead
-of every released register at the slow corner. It is inside the block, and
-the clock-tree paths of the models, which include the macro branch, are
-unchanged by it.
-
 The stand-alone SDCs of 1.1 count the port budgets from other reference pins,
 ``u_pyramid.g_level[2].g_line[0].entry[20]$_DFF_PN0_/CLK`` for ``core_clk``
-and ``u_regs.axi_rdata[12]$_DFFE_PN0P_/CLK`` for ``aclk``, within 0.46 ps of
+and ``u_regs.axi_rdata[11]$_DFFE_PN0P_/CLK`` for ``aclk``, within 0.39 ps of
 the mean register arrival at every corner. The means with the sign-off driver
-are 2.428, 1.540 and 1.050 ns for ``core_clk`` and 2.401, 1.499 and 1.015 ns
+are 2.429, 1.540 and 1.050 ns for ``core_clk`` and 2.401, 1.500 and 1.016 ns
 for ``aclk`` at the slow, typical and fast corners.
 
 What the chip need not change
@@ -528,18 +524,17 @@ stand-alone SDC, model SDC      ``constraints/func.sdc`` and                 sdc
                                 arrivals
 ==============================  ===========================================  =======================
 
-We also compare the LEF and the pin-order file of 1.1 with those of 1.0,
+We also compared the LEF and the pin-order file of 1.1 with those of 1.0,
 since the chip keeps its floorplan on the strength of them, and both are
-identical byte for byte. The figures below are from the views of the ECO's
-final database before the 1.1 sign-off run, and ``make views`` must be run
-again if the ECO is.
+identical byte for byte. The figures below are from run r12, in which
+``make views`` and ``make views RELEASE=1.0`` ran on the same build.
 
 ============  ===========================================  ===========================================
-check         result on 1.0 (r11)                          result on 1.1
+check         result on 1.0                                result on 1.1
 ============  ===========================================  ===========================================
-models        within 0.23 ps at both corners, the fast     within 0.22 ps at both corners, the fast
+models        within 0.23 ps at both corners, the fast     within 0.23 ps at both corners, the fast
               model at least 1.445 ns faster               model at least 1.445 ns faster
-sdc           within 0.91 ps in both modes at slow and     within 0.45 ps in both modes at slow and
+sdc           within 0.91 ps in both modes at slow and     within 0.42 ps in both modes at slow and
               fast                                         fast
 lef           407 signal pins, 449 macros and rows under   the same
               the obstructions, 27 ``VDD`` and 28 ``VSS``
@@ -549,31 +544,33 @@ access        407 of 407 nets routed, 0 violations, 459    the same
               and 448 supply vias
 ============  ===========================================  ===========================================
 
-Of the 626 port figures of the models, 40 move by more than 10 ps at the slow
+Of the 626 port figures of the models, 39 move by more than 10 ps at the slow
 corner between 1.0 and 1.1. They are on the AXI ports, on ``load_valid``,
 ``req_valid`` and ``req_data[106]``, whose paths now pass the OR gate at a
-counter's clock gate, and on the ports of scan chains 1 and 2. The largest of
-each kind are below. The hold times fall, so the chip's hold checks on these
-inputs must be run again with the 1.1 models.
+counter's clock gate, on ``core_rst_n``, and on the ports of scan chains 1
+and 2. The largest of each kind are below. The hold times of the write
+address and of ``load_valid`` fall, so the chip's hold checks on these inputs
+must be run again with the 1.1 models.
 
 =================  ===============  ============  ============  ============  ============
 port               figure           1.0 slow, ns  1.1 slow, ns  change slow,  change fast,
                                                                 ps            ps
 =================  ===============  ============  ============  ============  ============
-``axi_awaddr[3]``  setup time       -0.0225       0.1783        +201          +66
-``axi_awaddr[3]``  hold time        1.3137        1.0861        -228          -79
-``axi_awvalid``    setup time       0.7907        0.8940        +103          +35
-``axi_wvalid``     setup time       0.7444        0.8528        +108          +36
-``axi_araddr[4]``  setup time       1.2841        1.3673        +83           +25
-``load_valid``     hold time        0.8417        0.6497        -192          -78
-``req_valid``      setup time       1.4028        1.5253        +122          +62
-``req_data[106]``  setup time       1.6274        1.7513        +124          +62
-``axi_awready``    clock to output  3.0234        2.9484        -75           -22
+``axi_awaddr[3]``  setup time       -0.0225       0.1988        +221          +73
+``axi_awaddr[3]``  hold time        1.3137        1.0691        -245          -86
+``axi_awvalid``    setup time       0.7907        0.9658        +175          +60
+``axi_wvalid``     setup time       0.7444        0.9186        +174          +59
+``axi_araddr[3]``  setup time       1.2888        1.3827        +94           +31
+``load_valid``     hold time        0.8417        0.6534        -188          -77
+``req_valid``      setup time       1.4028        1.5020        +99           +55
+``req_data[106]``  setup time       1.6274        1.7280        +101          +55
+``core_rst_n``     setup time       -0.5512       -0.6380       -87           -27
+``axi_awready``    clock to output  3.0234        2.9515        -72           -23
 =================  ===============  ============  ============  ============  ============
 
-``make views RELEASE=1.0`` still builds the 1.0 views into ``build/views``.
-On the r11 database it passed all five checks with the figures of the left
-column, and every view it wrote was identical to the release's.
+``make views RELEASE=1.0`` still builds the 1.0 views into ``build/views``,
+and in r12 it passed all five checks with the figures of the left column.
+Those views were not compared byte for byte with r11's, which were not kept.
 
 Not checked
 -----------

@@ -120,6 +120,18 @@ that the stage was not reached, so the figure does not exist yet.
      - 635,035; SIGNOFF PASS, release passes, every project script and view
        check passes
 
+   * - r12
+     - dd31850
+     - release 1.1 ECO: whole sign-off of 1.0 and 1.1 from a clean clone with
+       ``--record``, then ``--release`` on 1.1 and ``make views`` of both
+     - +0.433 (1.1, extracted, worst mode)
+     - 0
+     - +0.149 / +0.109 (1.1, worst mode)
+     - 0
+     - 0 (router and KLayout deck)
+     - 637,382, 215 cells added, 474 nets rerouted; SIGNOFF PASS on both,
+       release passes, every project script and view check passes
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -128,4 +140,7 @@ SIGNOFF PASS. ``r08_clock_structure.rst`` covers the clock tree built around the
 ``r09_clock_eco.rst`` the clock groups after routing, and ``r10_closing.rst`` the closing run with its
 worst paths, hold cells and congestion. ``r11_release.rst`` covers release 1.0: the sustained workload, the
 hand-off views and their checks, and the clock spread at sign-off's corner capacitance.
-The routed layout ``routed.png`` is from run r11.
+``r12_counter_clear.rst`` covers release 1.1, the counter clear made as an ECO on 1.0's
+routed database, with the figures before and after and the trials that shaped the ECO.
+The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
+``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12.

@@ -1,4 +1,21 @@
 name,figure,value
+counter_clear,bench_cycles,18738
+counter_clear,bench_load_stall_cycles,0
+counter_clear,bench_max_latency_cycles,12
+counter_clear,bench_sample_rate_pct,100
+counter_clear,bench_stall_cycles,0
+counter_clear,cell_area_um2,637382
+counter_clear,core_area_um2,3.47745e+06
+counter_clear,die_area_um2,3.55883e+06
+counter_clear,excepted_endpoints,0
+counter_clear,exceptions,4
+counter_clear,hold_slack_ns,0.108689
+counter_clear,period_ns,8.695
+counter_clear,power_mw,93.4433
+counter_clear,setup_slack_ns,0.432998
+counter_clear,synth_cells,39345
+counter_clear,timed_endpoints,28544
+counter_clear,wire_length_um,2.26938e+06
 tupelo_mip,bench_cycles,18738
 tupelo_mip,bench_load_stall_cycles,0
 tupelo_mip,bench_max_latency_cycles,12

@@ -10,15 +10,32 @@ AXI4-Lite register bank on a synchronous 57.5 MHz clock.
 
 ![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
-**Release 1.0** is commit 4e4c8b3, signed off by run r11. From a clean
-clone, `make signoff` rebuilt the design to GDS, ended in **SIGNOFF PASS**
-with the `die_area_um2` goal judged, and the project's three scripts passed
-after it (`scan-sim`, `check-clocks`, `check-targets`). `signoff run
-signoff/tupelo_mip.toml --release` passed on the same build with nothing
-open, and `make views` built every hand-off view and passed its five checks.
-`signoff/pending` is empty. The lock and the frozen, rebuilt and levels checks
-had nothing to judge in the clean clone; the lock check passes on this
-checkout.
+| release | commit | change | signed off by |
+|---|---|---|---|
+| 1.0 | 4e4c8b3 | the design as specified | r11, and again in r12 |
+| 1.1 | dd31850 | the five event counters clear on a write to their address, made as an ECO on 1.0's routed database | r12 |
+
+**Release 1.1** is commit dd31850, signed off by run r12. From a clean clone,
+`make signoff` rebuilt release 1.0 to GDS and then the 1.1 ECO on its
+database, ran `signoff` on both configurations (`signoff/tupelo_mip.toml` and
+`signoff/counter_clear.toml`), and both ended in **SIGNOFF PASS**. The six
+project scripts passed after them (`scan-sim`, `check-clocks`,
+`check-targets` and their `eco-` forms on the 1.1 database). `signoff run
+signoff/counter_clear.toml --release` passed on the same build with nothing
+open, and `make views` built the 1.1 views and passed their five checks.
+`signoff/pending` is empty. The 1.1 layout with the cells of the change
+picked out is in `runs/counter_clear.png`, with a close-up in
+`runs/counter_clear_detail.png`, and the ECO is recorded in
+`runs/r12_counter_clear.rst`.
+
+**Release 1.0** is commit 4e4c8b3, signed off by run r11. Its RTL, bench,
+model, constraints, flow scripts and sign-off configuration are unchanged in
+1.1. The Makefile gained the ECO's stages, and the view checks now share one
+wrapper writer. r12 rebuilt its final database
+with the same figures as r11, its own configuration gave SIGNOFF PASS again,
+and `make views RELEASE=1.0` still builds and checks its views. The lock and
+the rebuilt and levels checks had nothing to judge in the clean clone; the
+lock check passes on this checkout.
 
 The RTL is frozen as of commit 6f2baab. Later RTL changes need a reason from a
 report, a review or a failing test, recorded in `runs/`. The outline was fixed
@@ -28,26 +45,29 @@ at RTL freeze and is stated in the floorplan: die 2106.24 x 1689.66 um (core
 
 ## Targets and results
 
-| target (the specification's) | measured | run, commit |
+| target (the specification's) | 1.0 (r11, 4e4c8b3) | 1.1 (r12, dd31850) |
 |---|---|---|
-| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | r11, 4e4c8b3 |
-| no request stall on the sustained workload | 0 cycles | r11, 4e4c8b3 |
-| latency at most 13 cycles with the result port ready | 12 | r11, 4e4c8b3 |
-| no load stall at one tile every 288 cycles | 0 cycles | r11, 4e4c8b3 |
-| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (30,238 at sign-off) | r01, 0d4d038 |
-| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | r11, 4e4c8b3 |
-| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | r11, 4e4c8b3 |
-| hold at the slow and fast corners | +0.110 ns, worst mode and corner | r11, 4e4c8b3 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | r11, 4e4c8b3 |
-| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | r11, 4e4c8b3 |
-| DRC and LVS clean | 0 markers, LVS passes | r11, 4e4c8b3 |
-| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | r11, 4e4c8b3 |
-| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | r11, `make scan-sim` |
-| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | r11, `make check-clocks` |
-| hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked | r11, `make views` |
+| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | 100% |
+| no request stall on the sustained workload | 0 cycles | 0 cycles |
+| latency at most 13 cycles with the result port ready | 12 | 12 |
+| no load stall at one tile every 288 cycles | 0 cycles | 0 cycles |
+| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (r01, 0d4d038), 30,238 at sign-off | 30,566 at sign-off |
+| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | the same outline, die area goal passed |
+| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | +0.433 ns |
+| hold at the slow and fast corners | +0.110 ns, worst mode and corner | +0.109 ns |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | the same |
+| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | 0.145% worst rail at 93.4 mW |
+| DRC and LVS clean | 0 markers, LVS passes | 0 markers, LVS passes |
+| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | 66 ps, no pin over |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS |
+| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | 0.286 ns slow, 0.170 ns fast |
+| hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked (`make views RELEASE=1.0`) | built and checked (`make views`) |
+| 1.1: cells added at most 240 (the specification, Release 1.1, Gate-level change) | | 215 |
+| 1.1: nets rerouted at most 500 | | 474 |
+| 1.1: no released cell moved, resized or removed; ports, pins, order, outline, placement and clock tree kept | | 0, 0, 0; frozen check passes |
 
-Coverage by the bench is 100% of lines and branches, and the mutant bars are
-met. The project's clock check (`make check-clocks`, on the extracted final
+Coverage by the bench is 100% of lines and branches in both releases, and the
+mutant bars are met (26 of 30 over all modules, 19 of 20 in control logic). The project's clock check (`make check-clocks`, on the extracted final
 database, with the capacitance scaled per corner as sign-off scales it) also
 meets the core_clk to aclk offset target of 0.2 ns (-0.029 and -0.034 ns) and
 the plan's macro lead of 0.3 to 0.7 ns (0.53 to 0.56 ns). Each clock gate
@@ -60,8 +80,11 @@ corner spread. The review findings and where each is covered are in
 
 ## Hand-off
 
-`make views` writes the hand-off views into `build/views` from the final
-database and checks them. None of them is committed.
+`make views` writes the hand-off views of release 1.1 into
+`build/counter_clear/views` from the ECO's final database and checks them.
+`make views RELEASE=1.0` writes those of 1.0 into `build/views`. The files
+have the same names in both releases, and the LEF and pin-order file of 1.1
+are identical to 1.0's. None of them is committed.
 
 | view | files |
 |---|---|
@@ -77,11 +100,34 @@ database and checks them. None of them is committed.
 The models are written without a driving cell, a load, derates or clock
 uncertainty, one corner per session, and agree with the final database within
 0.23 ps on every port. The conditions, the clock insertion, the chip grid
-behind the IR figure and what was not checked are in `doc/integration.rst`.
+behind the IR figure and what was not checked are in `doc/integration.rst`,
+and its Release 1.1 section says what the chip must change for 1.1 (the
+register map, the timing models, netlist, SPEF and GDS, the scan patterns)
+and what it need not (pins, outline, floorplan, supply straps).
 
 ## Open points
 
 Every target in the table is met. These points remain open:
+
+- Release 1.1: the reference netlist for equivalence is release 1.0's
+  synthesis with the changed cones taken from a resynthesis of the patched
+  RTL (`eco/counter_clear/reference.py`), because equivalence against the
+  whole resynthesis left 49 multiplier registers undecided. The RTL check
+  against it leaves 290 compare points to random simulation, as in 1.0.
+- Release 1.1: the mutant `request_reset_lost` survives the bench. It is
+  proved equivalent in functional mode (`make eco-proof`), not with
+  `test_mode` high, where an `aresetn` pulse between two clock edges separates
+  it.
+- Release 1.1: with `test_mode` high, `aresetn` reaches the counters' D pins
+  through the bank-reset gate of the clear, -0.119 ns on the flow's own
+  constraints at 115 MHz. Sign-off's modes do not time it at that speed, and
+  an at-speed capture with `aresetn` moving would need it.
+- Release 1.1: the goal of 500 rerouted nets includes the router's
+  neighbours, which the plan estimates as a fifth more than the nets whose
+  pins change. Scan chain 1 is six flops longer than the others.
+- Sign-off's mutant bar over all modules is met with no spare in both
+  releases (26 of 30). One sign-off run of the 1.1 configuration on a loaded
+  machine reported 25 of 30; its cause was not found.
 
 - The core_clk spread meets its 0.3 ns target by 13 ps at the slow corner.
   The far trunk ends beside bank 3 arrive late after routing, and the ECO
@@ -137,8 +183,10 @@ installs what it needs and calls it.
 | `floorplan`, `scan`, `pdn`, `place`, `repair` | our own stages, each reading the previous database |
 | `stitch`, `cts`, `post-cts`, `grt`, `route` | scan chains, clock trees, routing |
 | `eco`, `final`, `gds` | post-route ECO, final database with fill, GDS |
-| `views` | hand-off views in `build/views` and their checks (`check-models`, `check-sdc`, `check-lef`, `check-liberty`, `check-access`) |
-| `signoff` | the whole sign-off run, then `scan-sim`, `check-clocks`, `check-targets`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `views` | hand-off views of 1.1 in `build/counter_clear/views` (`RELEASE=1.0`: 1.0's in `build/views`) and their checks (`check-models`, `check-sdc`, `check-lef`, `check-liberty`, `check-access`) |
+| `eco-sources`, `eco-synth`, `eco-patch`, `eco-repair`, `eco-final`, `eco-gds` | release 1.1: patched sources, reference netlist, the ECO on 1.0's database, repair against extracted wiring, fill and GDS in `build/counter_clear` |
+| `eco-mutants`, `eco-proof` | mutants of the 1.1 lines against the patched bench, and the equivalence proof of a listed mutant |
+| `signoff` | sign-off of both releases, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-` forms; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
 | `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
 | `check-floorplan`, `early` | floorplan and scan targets, early sign-off |
