@@ -38,7 +38,10 @@ Release 1.0 is unchanged by the ECO. Its final database from this clone and
 the one that ``make gds`` built in a second build of commit c0956b2 at the
 same time have the same SHA-256
 (``2aaa7346e70fccbdc3225483584139e96c9a00470c0f791f069c5770e2c61d18``), as
-do their routed and ECO databases. No hash of r11's database was kept, so
+do their routed and ECO databases. The second build then ran ``make
+eco-gds``, and its 1.1 patch and final databases have the same SHA-256 as
+r12's (final ``f822fb0e81f51a64dab7f91f46f52afdf04437265feef351a847f2c1c557c44a``),
+so the ECO stages repeat exactly at their pinned thread count too. No hash of r11's database was kept, so
 the comparison with r11 rests on its figures, which r12's release sign-off
 repeats to the last digit (setup +0.434189 ns, hold +0.109679 ns, cell area
 635,034.6 um2, power 93.412 mW).
