@@ -177,6 +177,13 @@ fixes are in the commits named here.
   proof that does not finish in about a minute counts as a survivor, so a
   loaded machine may be the cause. This is not shown.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 3259564 with an empty ``HOME`` passed
+all eight steps in about 12 minutes, among them the 1.1 sources' lock, design,
+bench, coverage and mutant checks (``signoff_cc_function``, 118 s).
+
 Not checked
 -----------
 
