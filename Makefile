@@ -208,6 +208,90 @@ eco-mutants: $(ECO_DIR)/design.json
 eco-proof: $(ECO_DIR)/design.json
 	eco/$(ECO)/proof/run.sh $(MUTANT) 2>&1 | tee $(ECO_LOGS)/proof_$(MUTANT).log
 
+# RELEASE 2.0: THE 125 MHZ GRADE
+# A new implementation of release 1.1's function at 125 MHz, in the released outline and pins. Its sources are the
+# 1.1 copy from eco-sources with the grade's own patches on top, in build/grade125/src. The released stage scripts
+# run with the grade's results folder and constraints, and a stage takes a script of the grade's own only where the
+# settings must differ.
+GRADE := grade125
+GRADE_DIR := build/$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_RESULTS := $(GRADE_DIR)/results
+GRADE_REPORTS := $(GRADE_DIR)/reports
+GRADE_LOGS := $(GRADE_DIR)/logs
+GRADE_PATCHES := $(sort $(wildcard $(GRADE)/*.patch))
+GRADE_SDC := $(wildcard $(GRADE)/constraints/*.sdc) constraints/ports.sdc
+GRADE_ENV := RESULTS_DIR=$(CURDIR)/$(GRADE_RESULTS) REPORTS_DIR=$(CURDIR)/$(GRADE_REPORTS) \
+  SDC_FILE=$(GRADE)/constraints/flow.sdc
+GRADE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(GRADE)/config.mk \
+  NUM_CORES=8 WORK_HOME=$(CURDIR)/$(GRADE_DIR) RESULTS_DIR=$(CURDIR)/$(GRADE_RESULTS) \
+  REPORTS_DIR=$(CURDIR)/$(GRADE_REPORTS) LOG_DIR=$(CURDIR)/$(GRADE_LOGS) OBJECTS_DIR=$(CURDIR)/$(GRADE_DIR)/objects \
+  SDC_FILE=$(CURDIR)/$(GRADE)/constraints/flow.sdc
+
+grade-sources_inputs := $(eco-sources_inputs) $(GRADE_PATCHES) $(GRADE)/design_json.py
+grade-synth_inputs := $(grade-sources_inputs) $(GRADE_SDC) flow/config.mk $(GRADE)/config.mk
+$(STAMPS)/grade-synth.sha256: | $(GRADE_DIR)/design.json
+
+.PHONY: grade-sources grade-synth grade
+grade-sources: $(GRADE_DIR)/design.json
+$(GRADE_DIR)/design.json: $(STAMPS)/grade-sources.sha256 | $(ECO_DIR)/design.json
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_DIR) $(GRADE_RESULTS) $(GRADE_REPORTS) $(GRADE_LOGS)
+	cp -r $(ECO_SRC) $(GRADE_SRC)
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch; done
+	python3 $(GRADE)/design_json.py $(GRADE_SRC) $@
+
+grade-synth: $(GRADE_RESULTS)/1_synth.odb
+$(GRADE_RESULTS)/1_synth.odb: $(STAMPS)/grade-synth.sha256
+	$(GRADE_ORFS) clean_synth
+	VERILOG_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(GRADE_DIR)/design.json | sed 's|\([^ ]*\)|$(CURDIR)/\1|g')" $(GRADE_ORFS) synth
+	cp $(GRADE_RESULTS)/1_2_yosys.v $(GRADE_RESULTS)/1_synth.v
+
+# Each stage: its name, the database it writes, the one it reads, and its script. GRADE_SCRIPT_<name> names a
+# script of the grade's own in place of the released one.
+GRADE_STAGES := floorplan:2_floorplan:1_synth scan:3_scan:2_floorplan pdn:4_pdn:3_scan \
+  place:5_1_global_place:4_pdn repair:5_3_place:5_1_global_place stitch:6_1_scan:5_3_place cts:6_2_cts:6_1_scan \
+  post-cts:6_3_post_cts:6_2_cts grt:6_4_grt:6_3_post_cts route:6_5_route:6_4_grt eco:6_6_eco:6_5_route \
+  final:final:6_6_eco
+GRADE_SCRIPT_floorplan := flow/floorplan.tcl
+GRADE_SCRIPT_scan := flow/scan.tcl
+GRADE_SCRIPT_pdn := flow/pdn.tcl
+GRADE_SCRIPT_place := flow/place.tcl
+GRADE_SCRIPT_repair := flow/repair.tcl
+GRADE_SCRIPT_stitch := flow/scan_stitch.tcl
+GRADE_SCRIPT_cts := flow/cts.tcl
+GRADE_SCRIPT_post-cts := flow/post_cts.tcl
+GRADE_SCRIPT_grt := flow/global_route.tcl
+GRADE_SCRIPT_route := flow/detail_route.tcl
+GRADE_SCRIPT_eco := flow/eco.tcl flow/extract.tcl
+GRADE_SCRIPT_final := flow/finish.tcl
+
+define grade_stage
+.PHONY: grade-$(1)
+grade-$(1): $(GRADE_RESULTS)/$(2).odb
+grade-$(1)_inputs := $(GRADE_RESULTS)/$(3).odb $(GRADE_SCRIPT_$(1)) flow/common.tcl $(GRADE_SDC)
+$(STAMPS)/grade-$(1).sha256: | $(GRADE_RESULTS)/$(3).odb
+$(GRADE_RESULTS)/$(2).odb: $(STAMPS)/grade-$(1).sha256
+	$(GRADE_ENV) $(OPENROAD) $(firstword $(GRADE_SCRIPT_$(1))) 2>&1 | tee $(GRADE_LOGS)/$(2).log
+endef
+$(foreach stage,$(GRADE_STAGES),$(eval $(call grade_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+grade: $(GRADE_RESULTS)/final.gds
+
+# The grade's floorplan and scan targets on its global placement, and early sign-off there
+.PHONY: grade-ci-flow grade-early
+grade-ci-flow: $(GRADE_RESULTS)/5_1_global_place.odb
+	CHECK_ODB=$< $(GRADE_ENV) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(GRADE_REPORTS)/check_floorplan.txt
+
+grade-early: $(GRADE_RESULTS)/5_1_global_place.odb
+	signoff run signoff/tupelo_mip_125.toml --early $< --out $(GRADE_DIR)/signoff_early
+
+# The placed grade's worst paths by class, at both corners on placement parasitics
+.PHONY: grade-paths
+grade-paths: $(GRADE_RESULTS)/5_3_place.odb
+	PATHS_ODB=$< $(GRADE_ENV) $(OPENROAD) $(GRADE)/path_classes.tcl 2>&1 | tee $(GRADE_REPORTS)/path_classes_place.txt
+
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
 # stand-alone SDC of each mode, then the checks of the models, the SDC, the abstract, the Liberty readers and the
@@ -224,10 +308,16 @@ else ifeq ($(RELEASE),1.0)
 VIEW_RESULTS := $(RESULTS)
 VIEWS := build/views
 VIEW_LOGS := $(LOGS)
+else ifeq ($(RELEASE),2.0)
+VIEW_RESULTS := $(GRADE_RESULTS)
+VIEWS := $(GRADE_DIR)/views
+VIEW_LOGS := $(GRADE_LOGS)
+VIEW_SDC_DIR := $(GRADE)/constraints
 else
-$(error RELEASE is '$(RELEASE)', expected 1.1 or 1.0)
+$(error RELEASE is '$(RELEASE)', expected 1.1, 1.0 or 2.0)
 endif
-VIEW_ENV := RESULTS_DIR=$(CURDIR)/$(VIEW_RESULTS) VIEWS_DIR=$(VIEWS)
+VIEW_SDC_DIR ?= constraints
+VIEW_ENV := RESULTS_DIR=$(CURDIR)/$(VIEW_RESULTS) VIEWS_DIR=$(VIEWS) MODE_SDC_DIR=$(VIEW_SDC_DIR)
 STA := sta -no_init -no_splash -exit
 VIEW_CHECKS := check-models check-sdc check-lef check-liberty check-access
 .PHONY: $(VIEW_CHECKS)
@@ -246,7 +336,7 @@ views: $(VIEW_RESULTS)/final.gds
 	      | tee $(VIEW_LOGS)/views_arrivals_$${mode}_$$corner.log; \
 	  done; \
 	done
-	python3 flow/standalone_sdc.py $(VIEWS) 2>&1 | tee $(VIEW_LOGS)/views_sdc.log
+	MODE_SDC_DIR=$(VIEW_SDC_DIR) python3 flow/standalone_sdc.py $(VIEWS) 2>&1 | tee $(VIEW_LOGS)/views_sdc.log
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner $(VIEW_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_LOGS)/views_$$corner.log; \
 	  python3 flow/liberty_supply.py $(VIEWS)/checks/tupelo_mip_$${corner}_timer.lib $(VIEWS)/tupelo_mip.lef \
@@ -295,30 +385,42 @@ final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
 
 # SIGN-OFF
-# Release 1.0 and the 1.1 ECO each have a configuration, run side by side at seven threads each. A recording run
-# (SIGNOFF_ARGS=--record) goes one after the other, because both write runs/signoff.csv. The project's own checks
-# run after the sign-off command on both final databases, and each of them runs even when an earlier one fails.
-PROJECT_CHECKS := scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets
+# Release 1.0, the 1.1 ECO and the 2.0 grade each have a configuration, run side by side at five threads each. A
+# recording run (SIGNOFF_ARGS=--record) goes one after the other at fourteen, because each writes runs/signoff.csv.
+# The project's own checks run after the sign-off command on the three final databases, and each of them runs even
+# when an earlier one fails. make -j2 signoff builds release 1.0 and the grade side by side.
+SIGNOFF_CONFIGS := tupelo_mip counter_clear tupelo_mip_125
+PROJECT_CHECKS := scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets \
+  grade-scan-sim grade-check-clocks grade-check-targets
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS := 7
-SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
-signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds final-image eco-image
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
+signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(GRADE_RESULTS)/final.gds final-image eco-image grade-image
 	mkdir -p build/signoff; status=0; \
 	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
-	  $(call SIGNOFF_RUN,tupelo_mip) || status=1; \
-	  $(call SIGNOFF_RUN,counter_clear) || status=1; \
+	  for config in $(SIGNOFF_CONFIGS); do $(call SIGNOFF_RUN,$$config,14) || status=1; done; \
 	else \
-	  $(call SIGNOFF_RUN,tupelo_mip) & release=$$!; \
-	  $(call SIGNOFF_RUN,counter_clear) & change=$$!; \
-	  wait $$release || status=1; \
-	  wait $$change || status=1; \
+	  pids=(); \
+	  for config in $(SIGNOFF_CONFIGS); do $(call SIGNOFF_RUN,$$config,5) & pids+=($$!); done; \
+	  for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 	fi; \
-	tail -n 3 build/signoff/tupelo_mip.log build/signoff/counter_clear.log; \
+	for config in $(SIGNOFF_CONFIGS); do tail -n 1 build/signoff/$$config.log; done; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
+# The grade alone, from synthesis to its sign-off and project checks
+.PHONY: grade-signoff
+grade-signoff: $(GRADE_RESULTS)/final.gds grade-image
+	mkdir -p build/signoff; status=0; \
+	$(call SIGNOFF_RUN,tupelo_mip_125,14) || status=1; \
+	tail -n 1 build/signoff/tupelo_mip_125.log; \
+	for check in grade-scan-sim grade-check-clocks grade-check-targets; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 # PROJECT CHECKS
-.PHONY: scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets eco-image
+.PHONY: scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets eco-image \
+  grade-scan-sim grade-check-clocks grade-check-targets grade-image
 scan-sim: $(RESULTS)/final.odb
 	SCAN_ODB=$< tests/scan/run.sh 2>&1 | tee $(REPORTS)/check_scan.txt
 
@@ -338,6 +440,21 @@ eco-check-clocks: $(ECO_RESULTS)/final.odb
 
 eco-check-targets: $(ECO_RESULTS)/final.odb
 	CHECK_ODB=$< $(OPENROAD) tests/targets/check_targets.tcl 2>&1 | tee $(ECO_REPORTS)/check_targets.txt
+
+grade-scan-sim: $(GRADE_RESULTS)/final.odb
+	SCAN_ODB=$< SCAN_CHAINS=$(GRADE_RESULTS)/scan_chains.txt SCAN_OUT=$(GRADE_DIR)/checks/scan tests/scan/run.sh 2>&1 \
+	  | tee $(GRADE_REPORTS)/check_scan.txt
+
+grade-check-clocks: $(GRADE_RESULTS)/final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(GRADE_RESULTS)/final.spef MODE_SDC_DIR=$(GRADE)/constraints MACRO_LEAD_MIN_NS=0.45 \
+	  $(OPENROAD) flow/check_clocks.tcl 2>&1 | tee $(GRADE_REPORTS)/check_clocks.txt
+
+grade-check-targets: $(GRADE_RESULTS)/final.odb
+	CHECK_ODB=$< $(OPENROAD) tests/targets/check_targets.tcl 2>&1 | tee $(GRADE_REPORTS)/check_targets.txt
+
+grade-image: $(GRADE_RESULTS)/final.odb
+	RESULTS_DIR=$(CURDIR)/$(GRADE_RESULTS) REPORTS_DIR=$(CURDIR)/$(GRADE_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
 
 # The 1.1 layout with the cells of the change picked out
 eco-image: $(ECO_RESULTS)/final.odb

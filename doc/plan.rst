@@ -894,3 +894,138 @@ part of the chain that holds the register bank, behind the bank flop nearest
 to the decode, and ``clear_seen`` joins the chain of the counter bit nearest
 to it. Both are chain 1 in release 1.0, which becomes six flops longer than
 in 1.0. No lockup latch is added.
+
+Release 2.0: 125 MHz grade
+--------------------------
+
+Release 2.0 is a faster grade of release 1.1 for the chip's 1080p channels.
+``core_clk`` runs at 125 MHz (8.0 ns) and ``aclk`` at 62.5 MHz (16.0 ns),
+still from one source, phase-aligned and timed as synchronous 2:1. Scan shift
+stays at 25 MHz. The function is release 1.1's, cycle for cycle at every port,
+and the grade drops into the chip's floorplan in place of 1.1: the ports, pin
+placement and order, outline, supply straps and macros are those of 1.0.
+Every other figure of this specification holds, including the port delays in
+nanoseconds, the 13-cycle latency bound and the one-cycle gather.
+
+The grade is a new implementation from synthesis. Its sources are 1.1's with
+the grade's own patches on top (``grade125/``), its constraints are
+``grade125/constraints``, and it reuses the released stage scripts with the
+results folder and constraints of its own.
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, as in 1.0.
+
+========================================  ===================================  =========
+path                                      budget inside the block              ns
+========================================  ===================================  =========
+stream input to a register                8.0 - 3.5 - 0.25                     4.25
+stream input to a clock-gate enable       4.25 less the gate's clock lead      about 3.4
+register to stream output                 8.0 - 3.5 - 0.25                     4.25
+AXI input or output                       16.0 - 8.7 - 0.5                     6.8
+``core_rst_n`` to its synchronizer        8.0 - 4.4 - 0.25                     3.35
+``aresetn`` to its synchronizer           16.0 - 4.4 - 0.5                     11.1
+gather, register to register              8.0 - 0.25 - 0.3 (setup)             7.45
+========================================  ===================================  =========
+
+The gate's clock lead is the insertion below a clock gate (one driver and one
+leaf stage), about 0.85 ns at the slow corner. The gather's delay was
+estimated at about 3.5 ns (see Gather), and the trial measured about 4.0 ns.
+
+The macro read has no budget of its own beyond the macro branch's lead. Its
+clock to output is 6.62 ns at 10 fF and 6.86 ns at the far end of the table,
+7.0 to 7.2 ns with the 5% derate, and the derate between the macro branch and
+the register tree takes about 0.2 ns more. The trial measured the read at
++0.189 ns with a lead of 0.489 ns after the tree, with one repair buffer on
+``A_DOUT``, so its slack is about the lead less 0.3 ns.
+
+Release 1.1 at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 signed off at +0.433 ns of setup at 8.695 ns (run r12). A path
+inside ``core_clk`` loses the 0.695 ns of period, so 1.1's layout would stand
+at about -0.26 ns at 8.0 ns. The worst paths of r10 and r12 give the classes
+that miss:
+
+* ``res_ready`` to the clock-gate enables of the result queue (+0.433 ns,
+  about -0.26 ns at 8.0 ns). ``res_ready`` also selects the data of all 598
+  queue registers, so it reaches the gates through a buffer tree of nine
+  levels, and the gates are clocked 0.8 ns before their registers.
+* ``load_valid`` to the loader's quad count (+0.581 ns, about -0.11 ns).
+
+Every other class had more than 0.7 ns to spare at 8.695 ns.
+
+Trial at 8.0 ns
+~~~~~~~~~~~~~~~
+
+The trial synthesized 1.1's sources at 8.0 ns and placed them on the released
+floorplan with the released stage scripts (run r13). Synthesis gave 30,826
+logic cells, 588 more than 1.0, and the floorplan stands at 49% utilization.
+The worst path of each class in ``func`` at the slow corner, on placement
+parasitics, with ideal clocks after placement and with the built tree after
+the tree's repair:
+
+=============================================  ===========  ==========  ======
+class                                          placed, ns   tree, ns    levels
+=============================================  ===========  ==========  ======
+stream input (``res_ready`` to the queue)      +0.389       +0.120      11
+clock-gate enables (the same gates)            +0.969       +0.120      11
+stream output (``req_ready``)                  +2.340       +2.267      1
+gather, macro outputs to operand registers     +4.173       +3.976      5
+filter arithmetic                              +1.153       +0.724      35
+level blend into the result queue              +1.009       +0.544      31
+macro setup (``A_MEN``, ``A_REN``)             +4.219       +3.209      5
+macro clock to output                          +0.046       +0.189      2
+register bank and AXI                          +3.015       +2.701      13
+=============================================  ===========  ==========  ======
+
+``load_valid`` reached its clock gates with +0.39 ns after the tree. The
+macro read has no lead with ideal clocks. The tree gave it 0.14 ns, because
+the lead of 0.49 ns is largely spent on the derate between the two branches
+and on the repair buffer.
+
+What closes each class
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Result queue. An entry's gate opens only for a shift or a write, and of the
+  two only a shift finds the entry behind it occupied. That occupancy flag
+  therefore selects the entry's data in place of the shift term, so
+  ``res_ready`` drives the 13 gate enables, the occupancy, the credit count,
+  the request port's ready (through ``credit_ok``) and the result-stall
+  counter's gate (through ``res_stall``), but no data select. The change is
+  ``grade125/result_queue.patch``, and every port keeps its cycle behaviour.
+  The argument rests on the occupancy being a thermometer code, which holds
+  in every state reachable from reset. A state shifted in by scan that is not
+  a thermometer code loads different data than 1.1 would, so 1.1's scan
+  patterns do not apply to 2.0 and the chip generates new ones.
+* Stream inputs and ``load_valid``. Synthesis at 8.0 ns and repair close them
+  on the released structure, with 0.39 ns left in the trial.
+* Filter and blend. Synthesis at 8.0 ns, ABC's area script and the placed
+  repair, with 0.5 ns left in the trial. Routing adds wire delay on the
+  blend's path into the queue, which spans the spine.
+* Macro read. The capture registers stay at the macro pins, and the macro
+  branch must lead the registers by at least 0.45 ns after routing, at
+  sign-off's slow-corner capacitance, which leaves the read about 0.15 ns.
+* Gather, macro setup, register bank and AXI keep more than 2.5 ns.
+* Hold. The post-route ECO repairs hold against extracted parasitics at the
+  released aim, and the fast corner is unchanged by the period.
+
+Floorplan, macro placement, grid and pins are those of 1.0, because no class
+misses on wire between units.
+
+Clock targets at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Register spread at most 0.3 ns. Sign-off holds every register on a port
+  path within 2% of the period or 300 ps of the mean, whichever is larger,
+  and at 8.0 ns that is still 300 ps. The spread takes about 4% of the period
+  from an internal path, against 3.5% at 8.695 ns.
+* ``aclk`` within 0.2 ns of ``core_clk``. The domain crossings keep more than
+  2.5 ns of setup, and the offset is held for hold on the crossings, which
+  the period does not change.
+* Macro lead of 0.45 to 0.7 ns at the slow corner, against 0.3 to 0.7 ns in
+  1.0. The read's slack is about the lead less 0.3 ns, so the lower bound is
+  raised to keep about 0.15 ns. The upper bound keeps the hold repair at the
+  macro inputs to the channel's room, and 1.0 met hold at leads of 0.53 to
+  0.60 ns.

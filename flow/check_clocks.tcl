@@ -39,7 +39,11 @@ read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+if {[info exists ::env(MODE_SDC_DIR)] && $::env(MODE_SDC_DIR) ne ""} {
+  read_sdc $::env(MODE_SDC_DIR)/func.sdc
+} else {
+  read_sdc constraints/func.sdc
+}
 source $platform_dir/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   # Sign-off times the slow corner with 12% more capacitance than the nominal extraction and the fast corner with

@@ -13,7 +13,7 @@ read_db $::env(RESULTS_DIR)/final.odb
 set spef [corner_spef $views $corner]
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [mode_sdc $mode]
 read_spef $spef
 set_propagated_clock [all_clocks]
 

@@ -50,7 +50,7 @@ read_db $odb
 # arrival.
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [setting MODE_SDC_DIR constraints]/$mode.sdc
 set_propagated_clock [all_clocks]
 puts "worst_setup_slack_ns [format %.3f [worst_slack -max]]"
 puts "worst_hold_slack_ns [format %.3f [worst_slack -min]]"

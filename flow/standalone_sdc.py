@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 import csv
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "typ", "fast")
+SDC_DIR = os.environ.get("MODE_SDC_DIR") or "constraints"
 PLAIN = {"create_clock", "set_propagated_clock", "set_clock_uncertainty", "set_case_analysis", "set_timing_derate",
          "set_driving_cell", "set_load", "set_input_delay", "set_output_delay"}
 MODEL = {"create_clock", "set_propagated_clock", "set_case_analysis"}
@@ -91,9 +93,9 @@ def select_ports(match, directions):
 
 
 def standalone(mode, chosen, directions):
-    lines = [f"# Written by make views from constraints/{mode}.sdc, with the port budgets at fixed reference pins"]
+    lines = [f"# Written by make views from {SDC_DIR}/{mode}.sdc, with the port budgets at fixed reference pins"]
     outside = {}
-    for line in expand(f"constraints/{mode}.sdc"):
+    for line in expand(f"{SDC_DIR}/{mode}.sdc"):
         match = re.match(r"set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$", line)
         if match:
             name, clock = match.groups()
@@ -136,7 +138,7 @@ def standalone(mode, chosen, directions):
 
 
 def model(lines):
-    kept = ["# Written by make views from constraints/func.sdc: clocks and mode only, the conditions of the timing models"]
+    kept = [f"# Written by make views from {SDC_DIR}/func.sdc: clocks and mode only, the conditions of the timing models"]
     kept += [line for line in lines if line.split()[:1] and line.split()[0] in MODEL]
     return kept
 

@@ -24,3 +24,13 @@ proc corner_spef {views corner} {
   }
   return $spef
 }
+
+# MODE CONSTRAINTS
+# A speed grade keeps its own mode SDC in a folder named by MODE_SDC_DIR.
+proc mode_sdc {mode} {
+  set folder constraints
+  if {[info exists ::env(MODE_SDC_DIR)] && $::env(MODE_SDC_DIR) ne ""} {
+    set folder $::env(MODE_SDC_DIR)
+  }
+  return $folder/$mode.sdc
+}

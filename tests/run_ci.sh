@@ -31,12 +31,22 @@ step eco_sources make eco-sources
 step signoff_cc_function signoff run signoff/counter_clear.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/signoff_cc_function
 
+# RELEASE 2.0 FUNCTION
+step grade_sources make grade-sources
+step signoff_grade_function signoff run signoff/tupelo_mip_125.toml --only lock,design,bench -j 8 \
+  --out build/signoff_grade_function
+
 # FLOW THROUGH PLACEMENT
 step flow make repair
 step floorplan_targets make check-floorplan
 step signoff_early make early
 
+# RELEASE 2.0 FLOW THROUGH GLOBAL PLACEMENT
+step grade_flow make grade-place
+step grade_floorplan_targets make grade-ci-flow
+step signoff_grade_early make grade-early
+
 grep -h "^SIGNOFF\|^figures" build/ci/signoff_function.log build/ci/signoff_cc_function.log \
-  build/ci/signoff_early.log 2>/dev/null
+  build/ci/signoff_grade_function.log build/ci/signoff_early.log build/ci/signoff_grade_early.log 2>/dev/null
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -15,7 +15,7 @@ set spef [corner_spef $views $corner]
 if {$constraints eq "signoff"} {
   read_spef $spef
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc [mode_sdc $mode]
 } elseif {$constraints eq "standalone"} {
   read_sdc $views/tupelo_mip_$mode.sdc
 } else {
