@@ -26,7 +26,7 @@ all: gds eco-gds
 
 # CONTENT STAMPS
 # A stage runs again when the content of one of its inputs changes, never for a newer date alone. Each stamp holds
-# the hashes of its stage's inputs and is rewritten only when they differ.
+# the hashes of its stage's inputs, and its settings where it has any, and is rewritten only when they differ.
 synth_inputs := $(RTL) $(SDC) flow/config.mk
 floorplan_inputs := $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/common.tcl $(SDC)
 scan_inputs := $(RESULTS)/2_floorplan.odb flow/scan.tcl flow/common.tcl $(SDC)
@@ -44,6 +44,7 @@ final_inputs := $(RESULTS)/6_6_eco.odb flow/finish.tcl flow/common.tcl $(SDC)
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
 	@sha256sum $($*_inputs) > $@.new
+	@$(if $($*_settings),echo '$($*_settings)' >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/floorplan.sha256: | $(RESULTS)/1_synth.odb
@@ -267,13 +268,19 @@ GRADE_SCRIPT_route := flow/detail_route.tcl
 GRADE_SCRIPT_eco := flow/eco.tcl flow/extract.tcl
 GRADE_SCRIPT_final := flow/finish.tcl
 
+# The grade's own settings, by stage. The ECO's second round rerouted a macro read-data net 12 fF longer in the
+# first grade build (r15), past the macro's limit at sign-off's capacitance, so a third round repairs what the
+# second round's wires brought.
+GRADE_SETTINGS_eco := ECO_ROUNDS=3
+
 define grade_stage
 .PHONY: grade-$(1)
 grade-$(1): $(GRADE_RESULTS)/$(2).odb
 grade-$(1)_inputs := $(GRADE_RESULTS)/$(3).odb $(GRADE_SCRIPT_$(1)) flow/common.tcl $(GRADE_SDC)
+grade-$(1)_settings := $(GRADE_SETTINGS_$(1))
 $(STAMPS)/grade-$(1).sha256: | $(GRADE_RESULTS)/$(3).odb
 $(GRADE_RESULTS)/$(2).odb: $(STAMPS)/grade-$(1).sha256
-	$(GRADE_ENV) $(OPENROAD) $(firstword $(GRADE_SCRIPT_$(1))) 2>&1 | tee $(GRADE_LOGS)/$(2).log
+	$(GRADE_ENV) $(GRADE_SETTINGS_$(1)) $(OPENROAD) $(firstword $(GRADE_SCRIPT_$(1))) 2>&1 | tee $(GRADE_LOGS)/$(2).log
 endef
 $(foreach stage,$(GRADE_STAGES),$(eval $(call grade_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 

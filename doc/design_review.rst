@@ -226,3 +226,72 @@ The review had not checked the loads that the change puts on the buffered
 ``axi_awaddr[4:2]`` nets. The ECO script counts the loads of every net that it
 touches and stops above the kit's fanout limit of 8. The most loaded address
 net carries 6, and sign-off's fanout check passes on the ECO in run r12.
+
+Release 2.0
+-----------
+
+The plan of the 125 MHz grade (the specification, Release 2.0) was reviewed
+from the requirements, the plan, the trial's path reports (run r13) and the
+result queue's patch, by a reviewer who had no part in it. The budget
+arithmetic, the register spread and ``aclk`` offset targets, the constraints,
+the IR-drop estimate and the fast-corner hold argument held. A SymbiYosys
+proof of the queue's patch against 1.1's queue (``abc pdr``, two-bit
+entries, ``scan_en`` low, reset at any cycle) showed every entry, the
+occupancy, the credit count and every queue output equal in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The macro read's slack is about the macro lead less 0.3 ns (+0.189 ns
+       at 0.489 ns in the trial). At the plan's lower bound of 0.3 ns the
+       read stands at zero before routing and before sign-off's 12% of
+       extra capacitance.
+     - high
+     - The grade's lower bound is 0.45 ns at sign-off's slow-corner
+       capacitance, and ``make grade-check-clocks`` holds the final database
+       to it (``MACRO_LEAD_MIN_NS``).
+     - ``make grade-check-clocks`` and sign-off's setup check on the final
+       database.
+   * - G2
+     - The macro read's budget row gave about 1.0 ns with a lead of 0.5 ns,
+       where the trial measured +0.189 ns at 0.489 ns. The row left out the
+       derate between the two clock branches, the clock to output at the
+       table's far end and the repair buffer on ``A_DOUT``.
+     - medium
+     - The row is replaced by the read's terms and the trial's figure.
+     - The specification, Release 2.0, Budgets at 8.0 ns.
+   * - G3
+     - The gather row gave the released delay estimate (3.5 ns) as a budget,
+       while the trial measured about 4.0 ns.
+     - low
+     - The row gives the gather's allowance (7.45 ns), and the text the
+       estimate and the measured delay.
+     - The specification, Release 2.0, Budgets at 8.0 ns.
+   * - G4
+     - Scan shifts in an occupancy of ``13'b0000000000101``, then a capture
+       cycle has ``push_valid`` high and ``res_ready`` low. Entry 1's gate
+       opens, and 1.1 loads ``push_data`` where 2.0 loads entry 2. The state
+       is not reachable from reset, so no port changes, but 1.1's scan
+       patterns do not apply to 2.0 and a register-by-register comparison of
+       the two netlists fails.
+     - low
+     - None in the RTL, because the occupancy is a thermometer code in every
+       state reachable from reset. The chip generates the scan patterns of
+       2.0 from its netlist, and the grade is compared with its own RTL.
+     - The integration notes, Release 2.0. Sign-off's equivalence check of
+       the grade against its own RTL.
+   * - G5
+     - The plan listed the queue's gates, occupancy and credits as
+       ``res_ready``'s only loads after the patch. It also reaches the
+       request port's ready through ``credit_ok`` and the result-stall
+       counter's gate through ``res_stall``.
+     - low
+     - Both are listed in the plan. Neither was near zero in the trial.
+     - Sign-off's setup check on the final database.

@@ -572,6 +572,51 @@ port               figure           1.0 slow, ns  1.1 slow, ns  change slow,  ch
 and in r12 it passed all five checks with the figures of the left column.
 Those views were not compared byte for byte with r11's, which were not kept.
 
+Release 2.0
+-----------
+
+Release 2.0 is a faster grade of release 1.1 (the specification, Release 2.0:
+125 MHz grade). The function is 1.1's at every port, cycle for cycle, and the
+block is implemented again from synthesis at 125 MHz in 1.0's outline, pins,
+grid and macro placement. The chip takes it in place of 1.1 without changing
+its floorplan.
+
+What the chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ========  ===========  ===============================================
+clock       edge      frequency    source
+==========  ========  ===========  ===============================================
+core_clk    left      125 MHz      chip clock
+aclk        left      62.5 MHz     core_clk divided by 2 at the source,
+                                   rising edges aligned with core_clk
+==========  ========  ===========  ===============================================
+
+The chip must take every view of 2.0 in place of 1.1's: the timing models,
+the netlist, the SPEF, the GDS and the stand-alone SDCs (``make views
+RELEASE=2.0``, into ``build/grade125/views``). The file and cell names are
+those of 1.0. The clock periods in the SDCs are 8.0 and 16.0 ns, and every
+port budget is the same number of nanoseconds as before, so the abutting
+transform block keeps its 3.5 ns and the fabric its 8.7 ns. Scan shift stays
+at 25 MHz.
+
+The cells are new, so every internal name, the scan chains' order and the
+clock tree are new too. The chip's ATPG patterns must be generated from the
+2.0 netlist. 1.1's patterns do not apply, also because the result queue of
+2.0 loads other data than 1.1's in states that only scan can set (the
+design review, G4).
+
+What the chip need not change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* the ports, their edges, layers and places, and the pin-order file
+* the outline (die 2,106.24 x 1,689.66 um) and the shape of the LEF abstract
+* the TopMetal1 supply straps and the 459 and 448 feed points assumed under
+  Supply
+* the eight macros and their places, and the memory test, which stays the
+  chip's
+* the register map and the driver of 1.1
+
 Not checked
 -----------
 

@@ -1010,6 +1010,10 @@ What closes each class
 * Gather, macro setup, register bank and AXI keep more than 2.5 ns.
 * Hold. The post-route ECO repairs hold against extracted parasitics at the
   released aim, and the fast corner is unchanged by the period.
+* Capacitance. The post-route ECO takes a third round of capacitance and hold
+  repair alone, because in the first build (run r15) its second round
+  rerouted a macro read-data net past the macro's 64 fF limit at sign-off's
+  capacitance.
 
 Floorplan, macro placement, grid and pins are those of 1.0, because no class
 misses on wire between units.

@@ -457,10 +457,16 @@ extract $results/6_5_route.odb 6_6_eco_0
 report_figures eco_0
 set limits [capacitance_limits [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]]
+# ECO_ROUNDS adds rounds of capacitance and hold repair alone after the second, for a net that the second round's
+# routing lengthens past its limit.
+set rounds 2
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
+  set rounds $::env(ECO_ROUNDS)
+}
 set round 0
 set markers 0
 set antenna_nets 0
-while {$round < 2} {
+while {$round < $rounds} {
   incr round
   set prefix eco_$round
   set before [snapshot]
@@ -468,7 +474,7 @@ while {$round < 2} {
   if {$round == 1} {
     add_clock_leaves
     balance_clock_groups $prefix
-  } else {
+  } elseif {$round == 2} {
     trim_clock_leaves $prefix
   }
   repair_heavy_nets $limits $prefix

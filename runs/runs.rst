@@ -132,6 +132,36 @@ that the stage was not reached, so the figure does not exist yet.
      - 637,382, 215 cells added, 474 nets rerouted; SIGNOFF PASS on both,
        release passes, every project script and view check passes
 
+   * - r13
+     - 5be7ba3 + grade stages
+     - release 2.0 trial: 1.1's sources at 8.0 ns through the tree's repair
+     - +0.120 (func, after the tree), +0.057 (flow SDC)
+     - 0
+     - +0.043 / +0.049 (flow SDC)
+     - --
+     - --
+     - 30,826 logic cells, 49% utilization
+
+   * - r14
+     - 1bef1d1
+     - sign-off's mutant check of 1.1 under four loads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 26 of 30 and 19 of 20 in every run
+
+   * - r15
+     - 1bef1d1 + ECO setting
+     - release 2.0, first build to GDS and whole sign-off
+     - +0.058 (extracted, func)
+     - 0
+     - +0.146 / +0.110 (worst mode)
+     - 0
+     - 0 (router and KLayout deck)
+     - 639,554; SIGNOFF FAIL on one macro output at 64.18 fF (limit 64)
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -142,5 +172,8 @@ worst paths, hold cells and congestion. ``r11_release.rst`` covers release 1.0: 
 hand-off views and their checks, and the clock spread at sign-off's corner capacitance.
 ``r12_counter_clear.rst`` covers release 1.1, the counter clear made as an ECO on 1.0's
 routed database, with the figures before and after and the trials that shaped the ECO.
+``r13_grade_trial.rst`` covers the trial of 1.1 at 8.0 ns with its path classes,
+``r14_mutants_under_load.rst`` the mutant check under load, and ``r15_grade_first_build.rst``
+the first build of release 2.0 and its capacitance miss.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
 ``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12.

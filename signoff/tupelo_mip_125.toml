@@ -2,6 +2,9 @@ include = "signoff/tupelo_mip_125.limits.toml"
 design = "build/grade125/design.json"
 related_clocks = [["core_clk", "aclk"]]
 
+# make signoff runs three configurations side by side at five threads each, so every tool gets twice its time-out
+patience = 2
+
 [files]
 synth = "build/grade125/results/1_synth.v"
 odb = "build/grade125/results/final.odb"
