@@ -33,3 +33,20 @@ tupelo_mip,setup_slack_ns,0.434189
 tupelo_mip,synth_cells,38822
 tupelo_mip,timed_endpoints,28508
 tupelo_mip,wire_length_um,2.25939e+06
+tupelo_mip_125,bench_cycles,18738
+tupelo_mip_125,bench_load_stall_cycles,0
+tupelo_mip_125,bench_max_latency_cycles,12
+tupelo_mip_125,bench_sample_rate_pct,100
+tupelo_mip_125,bench_stall_cycles,0
+tupelo_mip_125,cell_area_um2,639585
+tupelo_mip_125,core_area_um2,3.47745e+06
+tupelo_mip_125,die_area_um2,3.55883e+06
+tupelo_mip_125,excepted_endpoints,0
+tupelo_mip_125,exceptions,4
+tupelo_mip_125,hold_slack_ns,0.109663
+tupelo_mip_125,period_ns,8
+tupelo_mip_125,power_mw,102.06
+tupelo_mip_125,setup_slack_ns,0.05767
+tupelo_mip_125,synth_cells,39410
+tupelo_mip_125,timed_endpoints,28556
+tupelo_mip_125,wire_length_um,2.2774e+06
