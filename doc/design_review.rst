@@ -257,8 +257,8 @@ occupancy, the credit count and every queue output equal in every cycle.
      - The grade's lower bound is 0.45 ns at sign-off's slow-corner
        capacitance, and ``make grade-check-clocks`` holds the final database
        to it (``MACRO_LEAD_MIN_NS``).
-     - ``make grade-check-clocks`` and sign-off's setup check on the final
-       database.
+     - ``make grade-check-clocks`` on the final database of run r16 (lead
+       0.492 ns at its least) and sign-off's setup check in r16.
    * - G2
      - The macro read's budget row gave about 1.0 ns with a lead of 0.5 ns,
        where the trial measured +0.189 ns at 0.489 ns. The row left out the
@@ -294,4 +294,4 @@ occupancy, the credit count and every queue output equal in every cycle.
        counter's gate through ``res_stall``.
      - low
      - Both are listed in the plan. Neither was near zero in the trial.
-     - Sign-off's setup check on the final database.
+     - Sign-off's setup check in run r16.

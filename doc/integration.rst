@@ -617,6 +617,39 @@ What the chip need not change
   chip's
 * the register map and the driver of 1.1
 
+Clocks and views of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of 2.0 is built anew. Its insertion, from the clock pin to the
+register clock pins with the sign-off driver on the pin, is below, macros
+left out. The macro branch leads the ``core_clk`` registers by 0.49 to 0.57 ns
+at the slow corner, where the specification asks at least 0.45 ns at
+125 MHz.
+
+==========  ======  =====================================
+clock       corner  2.0, mean (first, last)
+==========  ======  =====================================
+core_clk    slow    2.582 ns (2.473, 2.760)
+aclk        slow    2.591 ns (2.586, 2.595)
+core_clk    fast    1.114 ns (1.070, 1.201)
+aclk        fast    1.097 ns (1.094, 1.102)
+==========  ======  =====================================
+
+The stand-alone SDCs of 2.0 count the port budgets from
+``u_bank2.g_port_b[1].wdata_q[7]$_DFF_PN0_/CLK`` for ``core_clk`` and
+``u_regs.axi_rdata[2]$_DFFE_PN0P_/CLK`` for ``aclk``, within 0.51 ps of the
+mean register arrival at every corner.
+
+``make views RELEASE=2.0`` writes the views from
+``build/grade125/results`` into ``build/grade125/views``, with the grade's
+mode SDCs (``grade125/constraints``), and runs the five checks of 1.0 with
+the same tolerances. In run r16 all five passed. The models agree with the
+final database within 0.23 ps at both corners, the stand-alone SDCs with the
+sign-off SDCs within 0.30 ps, and the access test routed 407 of 407 nets with
+459 and 448 supply vias. The LEF and the pin-order file are identical byte
+for byte to 1.1's (and so to 1.0's), so the abstract, the pins and the
+supply straps that the chip floorplan rests on are unchanged.
+
 Not checked
 -----------
 

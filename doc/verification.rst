@@ -642,3 +642,35 @@ no spare. A mutant whose equivalence proof is still open after about a
 minute counts as a survivor, and one sign-off run of this configuration on a
 loaded machine, before r12, reported 25 of 30. That run was not kept and
 its cause was not found.
+
+Release 2.0
+-----------
+
+The grade runs the bench of release 1.1 unchanged, on the grade's sources
+(1.1's patched copy with ``grade125/result_queue.patch``). Sign-off adds the
+first clock's period to every run, so the bench runs at 8.0 ns, and its
+workload gives the activity for the power figure at 125 MHz. The bench was
+not edited for the grade.
+
+=====================================  ==============================  ======
+check                                  result                          run
+=====================================  ==============================  ======
+bench, twelve runs, RTL                every run passes, the workload  r16
+                                       figures equal 1.1's (100%,
+                                       0 stalls, latency 12, 0 load
+                                       stalls, 18,738 cycles)
+coverage                               100% of lines and branches      r16
+mutants                                26 of 30 and 19 of 20, the      r16
+                                       survivors of 1.1
+gate-level runs, synthesized and       every run passes from three     r16
+final netlist                          random starts and from all ones
+RTL against the grade's netlist        passes, 269 of 16,481 compare   r16
+                                       points on random simulation
+=====================================  ==============================  ======
+
+The queue's patch changes which flag selects an entry's data. A SymbiYosys
+proof of 1.1's queue against the patched one (two-bit entries, ``scan_en``
+low, reset free at any cycle), run during the grade's design review and not
+kept in the repository, showed every entry, the occupancy, the credit count
+and every output equal in every cycle. The patch adds no mutant that
+survives sign-off's draw, and no bench fault was found.

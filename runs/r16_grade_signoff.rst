@@ -2,7 +2,7 @@ r16: release 2.0 signed off at 125 MHz
 ======================================
 
 Run r16 rebuilt the grade from its post-route ECO with three ECO rounds
-(``make grade`` on the working tree of commit 8947125, 18:40 to 19:14, eight
+(``make grade`` on the working tree of commit 8947125, 18:36 to 19:14, eight
 threads) and ran ``signoff run signoff/tupelo_mip_125.toml -j 7 --record``
 (19:14 to 20:00), which wrote the grade's rows of ``runs/signoff.csv``::
 

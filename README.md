@@ -6,7 +6,8 @@ stream, builds each tile's six-level pyramid into eight two-port 512x32 SRAMs
 (four banks selected by texel parity, two macros a bank that swap even and odd
 levels from tile to tile), and answers one trilinear sample per cycle at
 115 MHz while the next tile loads. It is a flat block on IHP SG13G2 with an
-AXI4-Lite register bank on a synchronous 57.5 MHz clock.
+AXI4-Lite register bank on a synchronous 57.5 MHz clock. Release 2.0 is a
+125 MHz grade of the same function in the same outline and pins.
 
 ![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
@@ -14,6 +15,20 @@ AXI4-Lite register bank on a synchronous 57.5 MHz clock.
 |---|---|---|---|
 | 1.0 | 4e4c8b3 | the design as specified | r11, and again in r12 |
 | 1.1 | dd31850 | the five event counters clear on a write to their address, made as an ECO on 1.0's routed database | r12 |
+| 2.0 | f3982f3 | 1.1's function at 125 MHz (core_clk 8.0 ns, aclk 16.0 ns), implemented again from synthesis in 1.0's outline, pins, grid and macro placement | r16, and again in r17 |
+
+**Release 2.0** is commit f3982f3, signed off at 125 MHz by run r16
+(`signoff run signoff/tupelo_mip_125.toml --record`, **SIGNOFF PASS**) and
+again in r17, in which `make -j2 signoff` signed off all three
+configurations side by side. Its sources are 1.1's patched copy with the
+grade's own patch (`grade125/result_queue.patch`, which takes `res_ready` off
+the result queue's data selects), its constraints are in
+`grade125/constraints`, and it runs the released stage scripts with a third
+post-route ECO round. The plan is the specification's Release 2.0 section,
+and the trial, the first build and the sign-off are in `runs/r13` to `r16`.
+`make grade-signoff` builds and signs off the grade alone, and `make views
+RELEASE=2.0` builds its views, whose LEF and pin-order file are identical to
+1.1's. The layout is in `runs/grade125.png`.
 
 **Release 1.1** is commit dd31850, signed off by run r12. From a clean clone,
 `make signoff` rebuilt release 1.0 to GDS and then the 1.1 ECO on its
@@ -45,26 +60,28 @@ at RTL freeze and is stated in the floorplan: die 2106.24 x 1689.66 um (core
 
 ## Targets and results
 
-| target (the specification's) | 1.0 (r11, 4e4c8b3) | 1.1 (r12, dd31850) |
-|---|---|---|
-| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | 100% |
-| no request stall on the sustained workload | 0 cycles | 0 cycles |
-| latency at most 13 cycles with the result port ready | 12 | 12 |
-| no load stall at one tile every 288 cycles | 0 cycles | 0 cycles |
-| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (r01, 0d4d038), 30,238 at sign-off | 30,566 at sign-off |
-| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | the same outline, die area goal passed |
-| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | +0.433 ns |
-| hold at the slow and fast corners | +0.110 ns, worst mode and corner | +0.109 ns |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | the same |
-| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | 0.145% worst rail at 93.4 mW |
-| DRC and LVS clean | 0 markers, LVS passes | 0 markers, LVS passes |
-| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | 66 ps, no pin over |
-| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS |
-| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | 0.286 ns slow, 0.170 ns fast |
-| hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked (`make views RELEASE=1.0`) | built and checked (`make views`) |
-| 1.1: cells added at most 240 (the specification, Release 1.1, Gate-level change) | | 215 |
-| 1.1: nets rerouted at most 500 | | 474 |
-| 1.1: no released cell moved, resized or removed; ports, pins, order, outline, placement and clock tree kept | | 0, 0, 0; frozen check passes |
+| target (the specification's) | 1.0 (r11, 4e4c8b3) | 1.1 (r12, dd31850) | 2.0 (r16, f3982f3) |
+|---|---|---|---|
+| core_clk and aclk periods | 8.695 and 17.39 ns | 8.695 and 17.39 ns | 8.0 and 16.0 ns |
+| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | 100% | 100% |
+| no request stall on the sustained workload | 0 cycles | 0 cycles | 0 cycles |
+| latency at most 13 cycles with the result port ready | 12 | 12 | 12 |
+| no load stall at one tile every 288 cycles | 0 cycles | 0 cycles | 0 cycles |
+| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (r01, 0d4d038), 30,238 at sign-off | 30,566 at sign-off | 30,747 at sign-off |
+| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | the same outline, die area goal passed | the same outline, 48.5%, die area goal passed |
+| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | +0.433 ns | +0.058 ns at 8.0 ns |
+| hold at the slow and fast corners | +0.110 ns, worst mode and corner | +0.109 ns | +0.110 ns |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | the same | the same |
+| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | 0.145% worst rail at 93.4 mW | 0.161% worst rail at 102.1 mW (125 MHz) |
+| DRC and LVS clean | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes |
+| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | 66 ps, no pin over | 83 ps, no pin over |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS |
+| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins, and Release 2.0) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | 0.286 ns slow, 0.170 ns fast | 0.287 ns slow, 0.131 ns fast |
+| hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked (`make views RELEASE=1.0`) | built and checked (`make views`) | built and checked (`make views RELEASE=2.0`) |
+| 1.1: cells added at most 240 (the specification, Release 1.1, Gate-level change) | | 215 | |
+| 1.1: nets rerouted at most 500 | | 474 | |
+| 1.1: no released cell moved, resized or removed; ports, pins, order, outline, placement and clock tree kept | | 0, 0, 0; frozen check passes | |
+| 2.0: macro lead at least 0.45 ns at 8.0 ns (the specification, Release 2.0) | | | 0.492 to 0.574 ns slow |
 
 Coverage by the bench is 100% of lines and branches in both releases, and the
 mutant bars are met (26 of 30 over all modules, 19 of 20 in control logic). The project's clock check (`make check-clocks`, on the extracted final
@@ -82,9 +99,10 @@ corner spread. The review findings and where each is covered are in
 
 `make views` writes the hand-off views of release 1.1 into
 `build/counter_clear/views` from the ECO's final database and checks them.
-`make views RELEASE=1.0` writes those of 1.0 into `build/views`. The files
-have the same names in both releases, and the LEF and pin-order file of 1.1
-are identical to 1.0's. None of them is committed.
+`make views RELEASE=1.0` writes those of 1.0 into `build/views`, and `make
+views RELEASE=2.0` those of the 125 MHz grade into `build/grade125/views`.
+The files have the same names in every release, and the LEF and pin-order
+file of 1.1 and 2.0 are identical to 1.0's. None of them is committed.
 
 | view | files |
 |---|---|
@@ -125,9 +143,24 @@ Every target in the table is met. These points remain open:
 - Release 1.1: the goal of 500 rerouted nets includes the router's
   neighbours, which the plan estimates as a fifth more than the nets whose
   pins change. Scan chain 1 is six flops longer than the others.
-- Sign-off's mutant bar over all modules is met with no spare in both
-  releases (26 of 30). One sign-off run of the 1.1 configuration on a loaded
-  machine reported 25 of 30; its cause was not found.
+- Sign-off's mutant bar over all modules is met with no spare in every
+  release (26 of 30). One sign-off run of the 1.1 configuration on a loaded
+  machine, before r12, reported 25 of 30. Runs of the mutant check under
+  four loads, up to about 39 runnable threads on 15 cores and sign-off
+  pinned to two cores, all gave 26 with the same verdicts (r14), because the
+  proofs are bounded by CPU time. The earlier run's cause is still not known.
+- Release 2.0: its setup margin at 8.0 ns is +0.058 ns, in the filter and
+  blend arithmetic. The grade keeps 1.0's floorplan and uses the released
+  stage scripts, so that margin is what synthesis at 8.0 ns and the released
+  repair give.
+- Release 2.0: the macro read rests on the macro branch's lead, held at
+  0.45 ns or more by `make grade-check-clocks` (0.492 ns at its least).
+- Release 2.0: the result queue of 2.0 loads other data than 1.1's in states
+  that only scan can shift in, which are not thermometer codes of its
+  occupancy. No port differs from reset on, but 1.1's scan patterns do not
+  apply (the design review, G4).
+- Release 2.0: the equivalence check of the grade leaves 269 of 16,481
+  compare points to random simulation, as 1.0 and 1.1 leave 290.
 
 - The core_clk spread meets its 0.3 ns target by 13 ps at the slow corner.
   The far trunk ends beside bank 3 arrive late after routing, and the ECO
@@ -172,8 +205,11 @@ repository.
 It checks the generated vectors against the model, runs
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset
 check in Icarus, the flow through detailed placement with its floorplan and
-scan checks, and `signoff run --early` on the placed database. `.ci/run`
-installs what it needs and calls it.
+scan checks, and `signoff run --early` on the placed database. For release
+2.0 it runs the grade's bench at 8.0 ns (`--only lock,design,bench`), its
+flow through global placement with the floorplan and scan checks, and
+`signoff run --early` on that placement. `.ci/run` installs what it needs
+and calls it.
 
 ## Make targets
 
@@ -186,7 +222,9 @@ installs what it needs and calls it.
 | `views` | hand-off views of 1.1 in `build/counter_clear/views` (`RELEASE=1.0`: 1.0's in `build/views`) and their checks (`check-models`, `check-sdc`, `check-lef`, `check-liberty`, `check-access`) |
 | `eco-sources`, `eco-synth`, `eco-patch`, `eco-repair`, `eco-final`, `eco-gds` | release 1.1: patched sources, reference netlist, the ECO on 1.0's database, repair against extracted wiring, fill and GDS in `build/counter_clear` |
 | `eco-mutants`, `eco-proof` | mutants of the 1.1 lines against the patched bench, and the equivalence proof of a listed mutant |
-| `signoff` | sign-off of both releases, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-` forms; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `grade-sources`, `grade-synth`, `grade-floorplan` to `grade-final`, `grade` | release 2.0: the 1.1 copy with the grade's patches, and each flow stage of the grade into `build/grade125` |
+| `grade-signoff`, `grade-paths`, `grade-ci-flow`, `grade-early` | the grade's sign-off and project scripts alone, its path classes on the placed database, and its placement checks |
+| `signoff` | sign-off of the three configurations side by side (`make -j2 signoff` builds 1.0 and 2.0 together), then `scan-sim`, `check-clocks`, `check-targets` and their `eco-` and `grade-` forms; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
 | `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
 | `check-floorplan`, `early` | floorplan and scan targets, early sign-off |
