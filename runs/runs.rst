@@ -162,6 +162,17 @@ that the stage was not reached, so the figure does not exist yet.
      - 0 (router and KLayout deck)
      - 639,554; SIGNOFF FAIL on one macro output at 64.18 fF (limit 64)
 
+   * - r16
+     - 8947125
+     - release 2.0, third ECO round, GDS, whole sign-off with ``--record``,
+       views
+     - +0.058 (extracted, func)
+     - 0
+     - +0.146 / +0.110 (worst mode)
+     - 0
+     - 0 (router and KLayout deck)
+     - 639,585; SIGNOFF PASS, every project script and view check passes
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -174,6 +185,8 @@ hand-off views and their checks, and the clock spread at sign-off's corner capac
 routed database, with the figures before and after and the trials that shaped the ECO.
 ``r13_grade_trial.rst`` covers the trial of 1.1 at 8.0 ns with its path classes,
 ``r14_mutants_under_load.rst`` the mutant check under load, and ``r15_grade_first_build.rst``
-the first build of release 2.0 and its capacitance miss.
+the first build of release 2.0 and its capacitance miss, and ``r16_grade_signoff.rst`` its
+sign-off at 125 MHz.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
-``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12.
+``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12,
+and ``grade125.png``, the layout of release 2.0, from r16.
