@@ -40,3 +40,7 @@ five threads, fifteen in all on this machine, and the grade's configuration
 sets ``patience = 2`` so that its tools' time-outs allow for the sharing.
 The released configurations are unchanged, and their mutant verdicts did not
 move under any of the four conditions above.
+
+In r17 the three configurations were signed off side by side at five threads
+each. Their mutant checks took 1,978 to 2,551 s, against 846 s in r12, and
+each gave 26 of 30 and 19 of 20 with the verdicts above.

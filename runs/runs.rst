@@ -173,6 +173,17 @@ that the stage was not reached, so the figure does not exist yet.
      - 0 (router and KLayout deck)
      - 639,585; SIGNOFF PASS, every project script and view check passes
 
+   * - r17
+     - f3982f3
+     - ``make -j2 signoff``: 1.0, 1.1 and 2.0 signed off side by side, then
+       the nine project scripts
+     - +0.434 / +0.433 / +0.058 (1.0 / 1.1 / 2.0)
+     - 0
+     - +0.110 / +0.109 / +0.110 (worst mode and corner)
+     - 0
+     - 0 (router and KLayout deck)
+     - SIGNOFF PASS on all three, every project script passes
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -186,7 +197,7 @@ routed database, with the figures before and after and the trials that shaped th
 ``r13_grade_trial.rst`` covers the trial of 1.1 at 8.0 ns with its path classes,
 ``r14_mutants_under_load.rst`` the mutant check under load, and ``r15_grade_first_build.rst``
 the first build of release 2.0 and its capacitance miss, and ``r16_grade_signoff.rst`` its
-sign-off at 125 MHz.
+sign-off at 125 MHz, and ``r17_three_configurations.rst`` the three releases signed off side by side.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
 ``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12,
 and ``grade125.png``, the layout of release 2.0, from r16.

@@ -148,7 +148,8 @@ Every target in the table is met. These points remain open:
   machine, before r12, reported 25 of 30. Runs of the mutant check under
   four loads, up to about 39 runnable threads on 15 cores and sign-off
   pinned to two cores, all gave 26 with the same verdicts (r14), because the
-  proofs are bounded by CPU time. The earlier run's cause is still not known.
+  proofs are bounded by CPU time, and so did the three configurations signed
+  off side by side in r17. The earlier run's cause is still not known.
 - Release 2.0: its setup margin at 8.0 ns is +0.058 ns, in the filter and
   blend arithmetic. The grade keeps 1.0's floorplan and uses the released
   stage scripts, so that margin is what synthesis at 8.0 ns and the released
