@@ -31,3 +31,15 @@ DRC time, extra rules included    3,191 s           3,299 s           3,247 s
 Each mutant check took two to three times as long as r12's 846 s alone and
 kept every verdict (r14). The figures of 1.0 and 1.1 equal r12's to the
 last digit shown.
+
+On the same build, ``signoff run signoff/tupelo_mip_125.toml --release``
+passed with 31 passed and nothing open (21:24 to 21:45), and the kit's extra
+DRC rules were left out at this size, as in 1.1's release run. ``.ci/run`` in
+a fresh clone of commit 5654d18 with an empty HOME passed its 13 steps in
+22 min 40 s, sharing the machine with the release run. The grade's steps
+(sources, bench at 8.0 ns, flow through global placement, floorplan checks,
+early sign-off) took 417 s of it.
+
+Not run: a rebuild of all three releases from an empty build folder. r17
+reused the build in which r12's release 1.0 and 1.1 databases had been
+rebuilt with the same SHA-256 (r12, r16), and the grade's build of r16.

@@ -26,6 +26,8 @@ the result queue's data selects), its constraints are in
 `grade125/constraints`, and it runs the released stage scripts with a third
 post-route ECO round. The plan is the specification's Release 2.0 section,
 and the trial, the first build and the sign-off are in `runs/r13` to `r16`.
+`signoff run signoff/tupelo_mip_125.toml --release` passed on the r17 build
+(31 passed, the kit's extra DRC rules left out at this size as in 1.1).
 `make grade-signoff` builds and signs off the grade alone, and `make views
 RELEASE=2.0` builds its views, whose LEF and pin-order file are identical to
 1.1's. The layout is in `runs/grade125.png`.
@@ -210,7 +212,9 @@ scan checks, and `signoff run --early` on the placed database. For release
 2.0 it runs the grade's bench at 8.0 ns (`--only lock,design,bench`), its
 flow through global placement with the floorplan and scan checks, and
 `signoff run --early` on that placement. `.ci/run` installs what it needs
-and calls it.
+and calls it. In a fresh clone of commit 5654d18 with an empty HOME it passed
+all 13 steps in 22 min 40 s, with a sign-off run sharing the machine, over
+the 20 minutes that CI aims at. The grade's steps took 7 min of it.
 
 ## Make targets
 
