@@ -299,6 +299,131 @@ grade-early: $(GRADE_RESULTS)/5_1_global_place.odb
 grade-paths: $(GRADE_RESULTS)/5_3_place.odb
 	PATHS_ODB=$< $(GRADE_ENV) $(OPENROAD) $(GRADE)/path_classes.tcl 2>&1 | tee $(GRADE_REPORTS)/path_classes_place.txt
 
+# RELEASE 3.0: THE COMPACT OUTLINE
+# Release 1.1's function at 115 MHz in an outline of at most 3.0 mm2. Its sources are the 1.1 copy from eco-sources
+# with the derivative's own patches, if any, in build/compact/src, synthesized again with release 1.0's settings. The
+# released stage scripts run with the derivative's results folder, constraints and settings (compact/settings.mk),
+# and a stage takes a script of its own only where the settings must differ. A floorplan trial runs the stages after
+# synthesis in a folder of its own: COMPACT_TRIAL=<name> with other FLOORPLAN_* settings, from the same synthesis.
+COMPACT := compact
+COMPACT_DIR := build/$(COMPACT)
+COMPACT_SRC := $(COMPACT_DIR)/src
+COMPACT_SYNTH := $(COMPACT_DIR)/results
+COMPACT_TRIAL ?=
+COMPACT_RUN := $(if $(COMPACT_TRIAL),$(COMPACT_DIR)/trial_$(COMPACT_TRIAL),$(COMPACT_DIR))
+COMPACT_RESULTS := $(COMPACT_RUN)/results
+COMPACT_REPORTS := $(COMPACT_RUN)/reports
+COMPACT_LOGS := $(COMPACT_RUN)/logs
+COMPACT_STAMPS := $(COMPACT_RUN)/stamps
+COMPACT_PATCHES := $(sort $(wildcard $(COMPACT)/*.patch))
+COMPACT_SDC := $(wildcard $(COMPACT)/constraints/*.sdc) $(SDC)
+COMPACT_ENV := RESULTS_DIR=$(CURDIR)/$(COMPACT_RESULTS) REPORTS_DIR=$(CURDIR)/$(COMPACT_REPORTS) \
+  SDC_FILE=$(COMPACT)/constraints/flow.sdc
+COMPACT_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(COMPACT)/config.mk \
+  NUM_CORES=8 WORK_HOME=$(CURDIR)/$(COMPACT_DIR) RESULTS_DIR=$(CURDIR)/$(COMPACT_SYNTH) \
+  REPORTS_DIR=$(CURDIR)/$(COMPACT_DIR)/reports LOG_DIR=$(CURDIR)/$(COMPACT_DIR)/logs \
+  OBJECTS_DIR=$(CURDIR)/$(COMPACT_DIR)/objects SDC_FILE=$(CURDIR)/$(COMPACT)/constraints/flow.sdc
+include $(COMPACT)/settings.mk
+
+$(COMPACT_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D) $(COMPACT_LOGS) $(COMPACT_REPORTS)
+	@sha256sum $($*_inputs) > $@.new
+	@$(if $($*_settings),echo '$($*_settings)' >> $@.new)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+compact-sources_inputs := $(eco-sources_inputs) $(COMPACT_PATCHES) $(COMPACT)/design_json.py
+compact-synth_inputs := $(compact-sources_inputs) $(COMPACT_SDC) flow/config.mk $(COMPACT)/config.mk
+$(STAMPS)/compact-synth.sha256: | $(COMPACT_DIR)/design.json
+
+.PHONY: compact-sources compact-synth compact
+compact-sources: $(COMPACT_DIR)/design.json
+$(COMPACT_DIR)/design.json: $(STAMPS)/compact-sources.sha256 | $(ECO_DIR)/design.json
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_DIR) $(COMPACT_SYNTH) $(COMPACT_DIR)/reports $(COMPACT_DIR)/logs
+	cp -r $(ECO_SRC) $(COMPACT_SRC)
+	for patch in $(COMPACT_PATCHES); do patch -d $(COMPACT_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch; done
+	python3 $(COMPACT)/design_json.py $(COMPACT_SRC) $@
+
+compact-synth: $(COMPACT_SYNTH)/1_synth.odb
+$(COMPACT_SYNTH)/1_synth.odb: $(STAMPS)/compact-synth.sha256
+	$(COMPACT_ORFS) clean_synth
+	VERILOG_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(COMPACT_DIR)/design.json | sed 's|\([^ ]*\)|$(CURDIR)/\1|g')" $(COMPACT_ORFS) synth
+	cp $(COMPACT_SYNTH)/1_2_yosys.v $(COMPACT_SYNTH)/1_synth.v
+
+# A trial starts from a copy of the derivative's synthesis.
+ifneq ($(COMPACT_TRIAL),)
+$(COMPACT_RESULTS)/1_synth.odb: $(COMPACT_SYNTH)/1_synth.odb
+	mkdir -p $(@D)
+	cp $< $@
+endif
+
+# Each stage: its name, the database it writes, the one it reads, and its scripts, as for the grade. The settings
+# of each stage are COMPACT_SETTINGS_<name> (compact/settings.mk) and are part of its stamp.
+COMPACT_SCRIPT_floorplan := flow/floorplan.tcl
+COMPACT_SCRIPT_scan := flow/scan.tcl
+COMPACT_SCRIPT_pdn := flow/pdn.tcl
+COMPACT_SCRIPT_place := flow/place.tcl
+COMPACT_SCRIPT_repair := flow/repair.tcl
+COMPACT_SCRIPT_stitch := flow/scan_stitch.tcl
+COMPACT_SCRIPT_cts := flow/cts.tcl
+COMPACT_SCRIPT_post-cts := flow/post_cts.tcl
+COMPACT_SCRIPT_grt := flow/global_route.tcl
+COMPACT_SCRIPT_route := flow/detail_route.tcl
+COMPACT_SCRIPT_eco := flow/eco.tcl flow/extract.tcl
+COMPACT_SCRIPT_final := flow/finish.tcl
+
+define compact_stage
+.PHONY: compact-$(1)
+compact-$(1): $(COMPACT_RESULTS)/$(2).odb
+compact-$(1)_inputs := $(COMPACT_RESULTS)/$(3).odb $(COMPACT_SCRIPT_$(1)) flow/common.tcl $(COMPACT_SDC)
+compact-$(1)_settings := $(COMPACT_SETTINGS_$(1))
+$(COMPACT_STAMPS)/compact-$(1).sha256: | $(COMPACT_RESULTS)/$(3).odb
+$(COMPACT_RESULTS)/$(2).odb: $(COMPACT_STAMPS)/compact-$(1).sha256
+	$(COMPACT_ENV) $(COMPACT_SETTINGS_$(1)) $(OPENROAD) $(firstword $(COMPACT_SCRIPT_$(1))) 2>&1 | tee $(COMPACT_LOGS)/$(2).log
+endef
+$(foreach stage,$(GRADE_STAGES),$(eval $(call compact_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+compact: $(COMPACT_RESULTS)/final.gds
+
+# The chip's feed points on the derivative's TopMetal1 straps, written into its sign-off configuration. The straps
+# are laid at the grid stage, so its database serves before the flow has finished.
+.PHONY: compact-power-sources
+compact-power-sources: $(COMPACT_RESULTS)/4_pdn.odb
+	POWER_ODB=$< POWER_TOML=signoff/tupelo_mip_compact.toml $(OPENROAD) flow/power_sources.tcl 2>&1 \
+	  | tee $(COMPACT_LOGS)/power_sources.log
+
+# The derivative's floorplan check holds its own outline: the die area at most 3.0 mm2, the aspect ratio and the
+# utilization of its settings, the channel and gap sizes it was given.
+COMPACT_CHECK_ENV := $(COMPACT_ENV) $(COMPACT_SETTINGS_floorplan) $(COMPACT_SETTINGS_check)
+.PHONY: compact-ci-flow compact-early compact-check-floorplan compact-paths
+compact-ci-flow: $(COMPACT_RESULTS)/5_1_global_place.odb
+	CHECK_ODB=$< $(COMPACT_CHECK_ENV) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(COMPACT_REPORTS)/check_floorplan.txt
+
+compact-check-floorplan: $(COMPACT_RESULTS)/final.odb
+	CHECK_ODB=$< $(COMPACT_CHECK_ENV) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(COMPACT_REPORTS)/check_floorplan_final.txt
+
+compact-early: $(COMPACT_RESULTS)/5_1_global_place.odb
+	signoff run signoff/tupelo_mip_compact.toml --early $< --out $(COMPACT_RUN)/signoff_early
+
+# The worst paths by class on the placed derivative and after global routing, as in the grade's trial
+compact-paths: $(COMPACT_RESULTS)/5_3_place.odb $(COMPACT_RESULTS)/6_4_grt.odb
+	PATHS_ODB=$< $(COMPACT_ENV) $(OPENROAD) $(GRADE)/path_classes.tcl 2>&1 | tee $(COMPACT_REPORTS)/path_classes_place.txt
+	PATHS_ODB=$(COMPACT_RESULTS)/6_4_grt.odb PATHS_ROUTED=1 PATHS_CLOCKED=1 $(COMPACT_ENV) $(OPENROAD) \
+	  $(GRADE)/path_classes.tcl 2>&1 | tee $(COMPACT_REPORTS)/path_classes_grt.txt
+
+# Routing demand by cut line and the first global-route pass's overflow by region. DEMAND_ODB names another routed
+# or globally routed database (release 1.0's build/flow/results/6_5_route.odb, say), and DEMAND_NAME its reports.
+DEMAND_ODB ?= $(COMPACT_RESULTS)/6_4_grt.odb
+DEMAND_NAME ?= grt
+.PHONY: compact-demand
+compact-demand: $(DEMAND_ODB)
+	CHECK_ODB=$< $(OPENROAD) $(COMPACT)/routing_demand.tcl 2>&1 | tee $(COMPACT_REPORTS)/$(DEMAND_NAME)_demand.txt
+	CHECK_ODB=$< CONGESTION_NAME=$(DEMAND_NAME) $(COMPACT_ENV) $(OPENROAD) $(COMPACT)/congestion_map.tcl 2>&1 \
+	  | tail -n 20 > $(COMPACT_LOGS)/$(DEMAND_NAME)_congestion.log
+	python3 $(COMPACT)/congestion_regions.py $(COMPACT_REPORTS)/$(DEMAND_NAME)_congestion.rpt \
+	  $(COMPACT_REPORTS)/$(DEMAND_NAME)_outline.txt | tee $(COMPACT_REPORTS)/$(DEMAND_NAME)_congestion_regions.txt
+
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
 # stand-alone SDC of each mode, then the checks of the models, the SDC, the abstract, the Liberty readers and the
@@ -320,8 +445,13 @@ VIEW_RESULTS := $(GRADE_RESULTS)
 VIEWS := $(GRADE_DIR)/views
 VIEW_LOGS := $(GRADE_LOGS)
 VIEW_SDC_DIR := $(GRADE)/constraints
+else ifeq ($(RELEASE),3.0)
+VIEW_RESULTS := $(COMPACT_DIR)/results
+VIEWS := $(COMPACT_DIR)/views
+VIEW_LOGS := $(COMPACT_DIR)/logs
+VIEW_SDC_DIR := $(COMPACT)/constraints
 else
-$(error RELEASE is '$(RELEASE)', expected 1.1, 1.0 or 2.0)
+$(error RELEASE is '$(RELEASE)', expected 1.1, 1.0, 2.0 or 3.0)
 endif
 VIEW_SDC_DIR ?= constraints
 VIEW_ENV := RESULTS_DIR=$(CURDIR)/$(VIEW_RESULTS) VIEWS_DIR=$(VIEWS) MODE_SDC_DIR=$(VIEW_SDC_DIR)
@@ -392,22 +522,25 @@ final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
 
 # SIGN-OFF
-# Release 1.0, the 1.1 ECO and the 2.0 grade each have a configuration, run side by side at five threads each. A
-# recording run (SIGNOFF_ARGS=--record) goes one after the other at fourteen, because each writes runs/signoff.csv.
-# The project's own checks run after the sign-off command on the three final databases, and each of them runs even
-# when an earlier one fails. make -j2 signoff builds release 1.0 and the grade side by side.
-SIGNOFF_CONFIGS := tupelo_mip counter_clear tupelo_mip_125
+# Release 1.0, the 1.1 ECO, the 2.0 grade and the 3.0 derivative each have a configuration, run side by side at
+# four threads each. A recording run (SIGNOFF_ARGS=--record) goes one after the other at fourteen, because each
+# writes runs/signoff.csv. The project's own checks run after the sign-off command on the four final databases, and
+# each of them runs even when an earlier one fails. make -j2 signoff builds release 1.0 beside the grade and then
+# the derivative, each flow at eight threads.
+SIGNOFF_CONFIGS := tupelo_mip counter_clear tupelo_mip_125 tupelo_mip_compact
 PROJECT_CHECKS := scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets \
-  grade-scan-sim grade-check-clocks grade-check-targets
+  grade-scan-sim grade-check-clocks grade-check-targets \
+  compact-scan-sim compact-check-clocks compact-check-targets compact-check-floorplan
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
-signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(GRADE_RESULTS)/final.gds final-image eco-image grade-image
+signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(GRADE_RESULTS)/final.gds $(COMPACT_DIR)/results/final.gds \
+  final-image eco-image grade-image compact-image
 	mkdir -p build/signoff; status=0; \
 	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
 	  for config in $(SIGNOFF_CONFIGS); do $(call SIGNOFF_RUN,$$config,14) || status=1; done; \
 	else \
 	  pids=(); \
-	  for config in $(SIGNOFF_CONFIGS); do $(call SIGNOFF_RUN,$$config,5) & pids+=($$!); done; \
+	  for config in $(SIGNOFF_CONFIGS); do $(call SIGNOFF_RUN,$$config,4) & pids+=($$!); done; \
 	  for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 	fi; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 1 build/signoff/$$config.log; done; \
@@ -425,9 +558,21 @@ grade-signoff: $(GRADE_RESULTS)/final.gds grade-image
 	done; \
 	exit $$status
 
+# The derivative alone, from synthesis to its sign-off and project checks
+.PHONY: compact-signoff
+compact-signoff: $(COMPACT_DIR)/results/final.gds compact-image
+	mkdir -p build/signoff; status=0; \
+	$(call SIGNOFF_RUN,tupelo_mip_compact,14) || status=1; \
+	tail -n 1 build/signoff/tupelo_mip_compact.log; \
+	for check in compact-scan-sim compact-check-clocks compact-check-targets compact-check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 # PROJECT CHECKS
 .PHONY: scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets eco-image \
-  grade-scan-sim grade-check-clocks grade-check-targets grade-image
+  grade-scan-sim grade-check-clocks grade-check-targets grade-image \
+  compact-scan-sim compact-check-clocks compact-check-targets compact-image
 scan-sim: $(RESULTS)/final.odb
 	SCAN_ODB=$< tests/scan/run.sh 2>&1 | tee $(REPORTS)/check_scan.txt
 
@@ -462,6 +607,20 @@ grade-check-targets: $(GRADE_RESULTS)/final.odb
 grade-image: $(GRADE_RESULTS)/final.odb
 	RESULTS_DIR=$(CURDIR)/$(GRADE_RESULTS) REPORTS_DIR=$(CURDIR)/$(GRADE_REPORTS) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
+
+compact-scan-sim: $(COMPACT_RESULTS)/final.odb
+	SCAN_ODB=$< SCAN_CHAINS=$(COMPACT_RESULTS)/scan_chains.txt SCAN_OUT=$(COMPACT_RUN)/checks/scan tests/scan/run.sh 2>&1 \
+	  | tee $(COMPACT_REPORTS)/check_scan.txt
+
+compact-check-clocks: $(COMPACT_RESULTS)/final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(COMPACT_RESULTS)/final.spef MODE_SDC_DIR=$(COMPACT)/constraints $(COMPACT_SETTINGS_clocks) \
+	  $(OPENROAD) flow/check_clocks.tcl 2>&1 | tee $(COMPACT_REPORTS)/check_clocks.txt
+
+compact-check-targets: $(COMPACT_RESULTS)/final.odb
+	CHECK_ODB=$< $(OPENROAD) tests/targets/check_targets.tcl 2>&1 | tee $(COMPACT_REPORTS)/check_targets.txt
+
+compact-image: $(COMPACT_RESULTS)/final.odb
+	$(COMPACT_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
 
 # The 1.1 layout with the cells of the change picked out
 eco-image: $(ECO_RESULTS)/final.odb

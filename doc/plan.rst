@@ -595,8 +595,8 @@ the outline of its synthesis (run r04) is the fixed outline: core
 2086.08 x 1666.98 um, die 2106.24 x 1689.66 um, die area 3,558,829 um2. The
 floorplan states these numbers and no longer derives them, so a later
 synthesis cannot move the die, and it prints the starting utilization that
-the netlist gives in them (48.5% for the frozen RTL). The spine is then 718 um
-wide and the bottom band 522 um high, a little less than the estimates below.
+the netlist gives in them (48.5% for the frozen RTL). The spine is then 715 um
+wide and the bottom band 518 um high, a little less than the estimates below.
 
 We had planned 0.55 to 0.65 mm2 of cells. The flip-flops alone take 0.29 mm2
 (6,000 x 49 um2 for ``sg13g2_dfrbpq_1``), and scan later adds about 16% of
@@ -657,7 +657,8 @@ macros leave 100 um of rows (26 rows of 3.78 um, 68,550 um2), which the content
 above fills to about 36%. If the placer also puts the bank writer there (about
 400 cells, some 12,000 um2 as an estimate), the fill is about 54%. The rest
 leaves room for the gather repeaters, the macro clock branch and access to
-about 750 macro pins. About 150 horizontal nets leave a channel, against about
+about 750 macro pins. About 150 horizontal nets were estimated to leave a
+channel (release 1.0 measured 194 to 337, see Release 3.0), against about
 570 tracks on Metal3 and Metal5 (0.42 um pitch).
 
 Macro read path
@@ -898,9 +899,8 @@ in 1.0. No lockup latch is added.
 Release 2.0: 125 MHz grade
 --------------------------
 
-Release 2.0 is a faster grade of release 1.1 for the chip's 1080p channels.
-``core_clk`` runs at 125 MHz (8.0 ns) and ``aclk`` at 62.5 MHz (16.0 ns),
-still from one source, phase-aligned and timed as synchronous 2:1. Scan shift
+Release 2.0 is a faster grade of release 1.1. ``core_clk`` runs at 125 MHz
+(8.0 ns) and ``aclk`` at 62.5 MHz (16.0 ns), still from one source, phase-aligned and timed as synchronous 2:1. Scan shift
 stays at 25 MHz. The function is release 1.1's, cycle for cycle at every port,
 and the grade drops into the chip's floorplan in place of 1.1: the ports, pin
 placement and order, outline, supply straps and macros are those of 1.0.
@@ -1033,3 +1033,198 @@ Clock targets at 8.0 ns
   raised to keep about 0.15 ns. The upper bound keeps the hold repair at the
   macro inputs to the channel's room, and 1.0 met hold at leads of 0.53 to
   0.60 ns.
+
+Release 3.0: compact outline
+----------------------------
+
+Release 3.0 is release 1.1's function at 115 MHz in an outline of at most
+3.0 mm2, against 1.0's 3.56 mm2. Every other figure of this specification
+holds: the clocks and their relation, scan shift at 25 MHz, the uncertainties,
+derates and port delays, the layers of signals and grid, the static IR limit,
+scan, clock gating, latency, throughput and the tile rate. The port list, the
+pin edges and the pin order are 1.0's, and the block keeps its eight macros.
+The pin positions, the LEF and every view that rests on the layout are new.
+
+The derivative is a new implementation from synthesis. Its sources are 1.1's
+patched copy (``make eco-sources``), synthesized again with 1.0's settings,
+and its constraints are 1.0's (``compact/constraints``), because the outline
+changes no clock, budget or mode. It reuses the released stage scripts with
+its own settings (``compact/settings.mk``), which give the floorplan its
+outline and channel sizes. An RTL change for area, congestion or timing would
+be a patch in ``compact/`` with the report that calls for it. No path report
+of the derivative has called for one, and the 2.0 grade's result-queue patch
+is not applied.
+
+Outline
+~~~~~~~
+
+Synthesis of 1.1's sources at 8.695 ns gave 30,826 logic cells and
+469,656 um2 of cells without ABC's buffers, with 1,205,201 um2 of macros.
+The outline is the largest core on the site and row grid at 1.25:1 whose die,
+with 1.0's margins, stays within 3.0 mm2::
+
+    core = 3,977 sites x 404 rows = 1908.96 x 1527.12 um  (1.2500:1)
+    die  = 1929.12 x 1549.80 um = 2,989,750 um2
+    utilization = (469,656 + 1,205,201) / (1908.96 x 1527.12) = 57.5%
+
+One more row (405) would need a die of 3,004,265 um2. The floorplan reports
+58.0% with its tie cells, as 1.0 reports 48.5% for 48.1%. The margins of
+10.08 um at the sides and 11.34 um at top and bottom keep the core origin on
+the tracks, as in 1.0. The project's floorplan check holds the die to
+3.0 mm2, the core to 1.25:1 and the utilization to within 1.5 points of
+57.5%.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros stay in two columns of four, flush with the left and right core
+edges and the top edge, in 1.0's order and orientations. The data flow asks
+for this arrangement. The loader and builder write all eight macros from
+below, the gather collects the eight 32-bit read buses in one cycle, and every
+stream is on the bottom edge. Two columns leave the spine in the middle, where
+the four channel mouths face the gather, and the bottom band under all three
+streams.
+
+Other arrangements do not fit the outline:
+
+* Three macros side by side take 2,056 um, more than the core's 1,909 um.
+* Rotated by 90 degrees, a bank's pair across its channel is
+  ``2 x 219.77 + 120 = 559.5`` um wide and 685.49 um high. Two banks stacked
+  take 1,401 um of the 1,527 um core height, which leaves a band of 126 um for
+  the loader, builder, LOD, address and queue units and for all 287 stream
+  pins' wiring. Those units would move into the spine, and the load and
+  result buses would cross the read buses there.
+* A single row of eight rotated macros is 1,758 um wide before any channel.
+
+With 1.0's columns, the column height stays
+``4 x 219.77 + 2 x 120 + 30 = 1,149`` um. The spine is
+``1908.96 - 2 x 685.49 = 538`` um wide (1.0: 715 um) and the bottom band is
+``1527.12 - 1,149.08 = 378`` um high (1.0: 518 um). The spine loses a quarter
+of its vertical tracks and the band 27% of its height.
+
+Routing demand and channel sizes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel and spine sizes come from 1.0's detail-routed database (run r18,
+``compact/routing_demand.tcl``), measured as signal wires crossing cut lines,
+over the tracks of the layer's direction left free by the grid and the macro
+edges. Metal3 and Metal5 run horizontally and Metal2 and Metal4 vertically.
+
+=============================================  =========  =========  =========  =========
+cut line in release 1.0                        Metal2     Metal3     Metal4     Metal5
+=============================================  =========  =========  =========  =========
+bank 0 channel, at the mouth                   --         55.7%      --         66.8%
+bank 1 channel, at the mouth                   --         40.4%      --         42.1%
+bank 2 channel, at the mouth                   --         37.5%      --         32.2%
+bank 3 channel, at the mouth                   --         50.9%      --         27.8%
+channels, at the middle                        --         30 to 43%  --         10 to 22%
+spine, across at the back gap                  25.8%      --         35.9%      --
+spine, across at the lower channels            24.2%      --         22.6%      --
+spine, across at the bottom of the columns     21.2%      --         15.4%      --
+band, across at its mid height                 9.6%       --         3.0%       --
+=============================================  =========  =========  =========  =========
+
+Between 194 and 337 nets leave each mouth, against the estimate of about 150
+under Channel width. The mouth of bank 0 is the busiest cut in the block.
+
+* Channel. A channel's demand is its bank's, and the outline does not change
+  it. At 120 um, bank 0's mouth stands at 67% on Metal5. At 90 um it would
+  stand near 89%, over the 80% that we keep for the detailed router at a
+  mouth where both macros' pins also need access. The channels therefore
+  stay 120 um high, and the soft blockages over the last 40 um stay too.
+* Back gap. It carries no cells and no signal tracks below Metal5 that any
+  route needs, and it stays 30 um, the two keep-outs of 15 um.
+* Spine. Its busiest cut in 1.0 is 35.9% of the Metal4 tracks at the back
+  gap. With a quarter fewer tracks the same wires would fill about 48%, and
+  the trial measured 49% there from its global routes. That leaves the
+  spine room for the gather's repeaters and for repair, so the spine takes
+  what the columns leave.
+* Band. Its vertical tracks are 21% full at the bottom of the columns and
+  10% at mid height. Its height is set by the cells under the stream pins,
+  which 1.0 placed in the left two thirds of its band, and by the left-edge
+  pins.
+
+Pins
+~~~~
+
+The pins keep 1.0's pitches, order and edges. The bottom row is
+``284 x 4.8 + 2 x 96 = 1,555`` um at 4.8 um (ten Metal2 tracks) with 96 um
+between streams, centred on the 1,929 um edge, so it starts 187 um from the
+left corner (1.0: 275 um). The left pins run from 20 um below the band's top
+down at 2.52 um (six Metal3 tracks), 302 um for the 120 pins, from 359.5 um
+to 59.6 um above the die's bottom edge. Both rows move against 1.0's, so the
+chip takes a new LEF and new pin positions.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps 1.0's layers, widths, pitches and offsets from the core
+origin: Metal1 followpins, Metal5 straps at 75.6 um over the rows and at
+40 um over the macros, and TopMetal1 straps at 75.6 um per net, 25 of each
+net in place of 27. The chip's TopMetal2 grid, as assumed in the integration
+notes, crosses them every 100 um with VDD 50 um above the die's bottom edge
+and VSS 50 um above that, which gives the sign-off configuration its feed
+points (``make compact-power-sources``). Release 1.0 dropped 0.145% at
+93.4 mW. The compact grid has about a fifth fewer feed points for the same
+current, so we expect about 0.18%, far under the 3% limit.
+
+The trial showed one effect of the new outline on routing. At the inner edge
+of the right column a VSS strap of TopMetal1 falls on the mouth line of banks
+1 and 3, and its vias down to the Metal1 rows take 60 Metal5 tracks there
+instead of 15. Those mouths carry less than bank 0's, and the trial routed
+without overflow, so the grid offsets stay those of 1.0.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in 1.0 by the released scripts, which place the
+trunks from the macro positions. The macro branch runs from the ``core_clk``
+pin along the band to the middle of the spine, up to the height between the
+two pairs, out to both columns and into each channel. Its runs to the spine
+and out to each column are about 90 um shorter than in 1.0, and its rise is
+the same. The register tree's trunk
+reaches the clock gates at one depth.
+
+The clock targets hold unchanged, because the period, the macro's read and
+the sign-off rule on port registers are 1.0's: the ``core_clk`` register
+spread at most 0.3 ns, ``aclk`` within 0.2 ns of ``core_clk``, and a macro
+lead of 0.3 to 0.7 ns at the slow corner. The trial's tree met them with
+room: an insertion of 2.252 ns (1.0: 2.426 ns), a spread of 0.144 ns
+(0.171 ns) and a macro lead of 0.505 ns (0.533 ns) at the slow corner.
+
+Trial and floorplan attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial (run r18) placed 1.1's synthesis on this floorplan and took it
+through global routing with the released stage scripts. Each floorplan is
+judged there, by the overflow of the first routing pass by region, the
+overflow left after rip-up and the worst path of each class, against 1.0's
+rebuilt database at the same stage.
+
+==============================================  ============  ============
+figure at global routing                        1.0           3.0, trial A
+==============================================  ============  ============
+overflow of the first pass, over the macros     5,469         6,585
+overflow of the first pass, elsewhere           131           108
+overflow after rip-up                           0             0
+wire length                                     2.92 m        2.94 m
+setup before the stage's repair                 -0.629 ns     -1.137 ns
+setup after it (flow constraints)               +0.017 ns     -0.035 ns
+hold after it, slow corner                      +0.138 ns     +0.157 ns
+hold after it, fast corner                      +0.107 ns     +0.114 ns
+==============================================  ============  ============
+
+The first pass of the global router routes straight over the macros, where
+no vertical track exists, in both outlines, and rip-up moves those routes
+into the spine and the channels. The worst path after repair in the trial is
+``scan_en`` to a clock gate's test enable, which only the flow's own
+constraints time at the functional period. The worst functional paths are
+``req_valid`` to an event counter's gate (+0.084 ns), the filter's arithmetic
+(+0.178 ns) and the blend (+0.719 ns), and 1.0 stood at +0.122, +0.192 and
++0.729 ns on the same classes. No class misses on wire between units, so the
+trial's floorplan (attempt A) is the release's floorplan.
+
+If a later stage had missed, the next attempts would have been, in order, a
+grid offset that keeps the TopMetal1 straps off the mouth lines, and a band
+raised by narrowing the back gap to the keep-outs' minimum, each judged again
+at global routing.

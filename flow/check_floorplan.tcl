@@ -8,6 +8,18 @@ proc miss {message} {
   puts "MISS $message"
   incr misses
 }
+# A derivative's outline targets come from the environment, as its floorplan's settings do. Unset, each takes
+# release 1.0's value.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set target_utilization [setting FLOORPLAN_UTILIZATION_PCT 48]
+set target_channel [setting FLOORPLAN_CHANNEL 120]
+set target_back_gap [setting FLOORPLAN_BACK_GAP 30]
+set die_area_max [setting FLOORPLAN_DIE_AREA_MAX_UM2 ""]
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -29,11 +41,16 @@ foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
 odb::dbDatabase_destroy $floorplan_db
 set utilization [expr {100 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
 figure floorplan_utilization_pct [format %.1f $utilization]
-if {abs($utilization - 48) > 1.5} {
-  miss "floorplan utilization is not near 48%"
+if {abs($utilization - $target_utilization) > 1.5} {
+  miss "floorplan utilization is not near $target_utilization%"
 }
 
 # OUTLINE
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+figure die_area_um2 [format %.0f $die_area]
+if {$die_area_max ne "" && $die_area > $die_area_max} {
+  miss "die area [format %.0f $die_area] um2 is over $die_area_max um2"
+}
 set aspect [expr {double([$core dx]) / [$core dy]}]
 figure core_width_um [format %.2f [microns [$core dx]]]
 figure core_height_um [format %.2f [microns [$core dy]]]
@@ -80,8 +97,8 @@ foreach inst [$block getInsts] {
   if {$upper} {
     set channel [microns [expr {[$box yMin] - [$partner_box yMax]}]]
     figure channel_bank${bank}_um [format %.2f $channel]
-    if {abs($channel - 120) > 10} {
-      miss "bank $bank channel is not about 120 um"
+    if {abs($channel - $target_channel) > 10} {
+      miss "bank $bank channel is not about $target_channel um"
     }
   }
   if {$bank >= 2 && $upper && [$box yMax] != [$core yMax]} {
@@ -93,8 +110,8 @@ foreach inst [$block getInsts] {
     set over [$block findInst u_bank[expr {$bank + 2}].u_sram[expr {1 - $index}].u_macro]
     set gap [microns [expr {min([[$above getBBox] yMin], [[$over getBBox] yMin]) - [$box yMax]}]]
     figure back_gap_bank${bank}_um [format %.2f $gap]
-    if {abs($gap - 30) > 1} {
-      miss "banks $bank and [expr {$bank + 2}] are not 30 um apart"
+    if {abs($gap - $target_back_gap) > 1} {
+      miss "banks $bank and [expr {$bank + 2}] are not $target_back_gap um apart"
     }
   }
 }

@@ -1,4 +1,15 @@
 source flow/common.tcl
+
+# SETTINGS
+# A derivative gives its outline, channel and pin sizes in the environment (FLOORPLAN_*). Unset, each takes release
+# 1.0's value, so the released floorplans do not change.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 open_stage $::env(RESULTS_DIR)/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,12 +49,13 @@ puts [format "logic_cell_area_um2 %.0f" $cell_area]
 puts [format "macro_area_um2 %.0f" $macro_area]
 
 # OUTLINE
-# The outline was fixed at RTL freeze and is not derived again from each synthesis. The margins put the core origin
-# on the signal tracks and the rows on the row grid (10.08 um is 21 sites, 11.34 um is 3 rows).
+# The outline was fixed at RTL freeze and is not derived again from each synthesis; a derivative states its own.
+# The margins put the core origin on the signal tracks and the rows on the row grid (10.08 um is 21 sites, 11.34 um
+# is 3 rows).
 set margin_x 10.08
 set margin_y 11.34
-set core_width 2086.08
-set core_height 1666.98
+set core_width [setting FLOORPLAN_CORE_WIDTH 2086.08]
+set core_height [setting FLOORPLAN_CORE_HEIGHT 1666.98]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
@@ -87,8 +99,8 @@ puts "macro signal pins on the [expr {$pins_down eq {R0} ? {bottom} : {top}}] ed
 # to back. A 120 um channel leaves 100 um of rows between the pin keep-outs, 82,000 um2. The bank's registers and
 # muxes, the ties of both macros and the hold buffers at their inputs take about a third of it, and the rest of the
 # height carries the read data and port-B buses out through the mouth.
-set channel 120.0
-set back_gap 30.0
+set channel [setting FLOORPLAN_CHANNEL 120.0]
+set back_gap [setting FLOORPLAN_BACK_GAP 30.0]
 set core [$block getCoreArea]
 set core_llx [expr {double([$core xMin]) / $dbu}]
 set core_lly [expr {double([$core yMin]) / $dbu}]
@@ -139,7 +151,7 @@ foreach inst [$block getInsts] {
 # CHANNEL MOUTHS
 # Soft blockages over the last 40 um of each channel, a third of its height, keep the placer from packing the mouth,
 # where the read data and addresses of both macros leave for the spine. Repair may still put buffers there.
-set mouth 40.0
+set mouth [setting FLOORPLAN_MOUTH 40.0]
 foreach level {0 1} {
   set pair_top [expr {$core_ury - (1 - $level) * ($pair_height + $back_gap)}]
   set y0 [expr {$pair_top - $sram_height - $channel + $pin_keepout}]
@@ -172,8 +184,8 @@ proc ports_matching {patterns} {
   return $found
 }
 
-set pin_pitch 4.8
-set stream_gap 96.0
+set pin_pitch [setting FLOORPLAN_BOTTOM_PITCH 4.8]
+set stream_gap [setting FLOORPLAN_STREAM_GAP 96.0]
 set streams [list [ports_matching {load_data* load_valid load_ready}] \
                   [ports_matching {req_data* req_valid req_ready}] \
                   [ports_matching {res_data* res_valid res_ready}]]
@@ -197,7 +209,7 @@ set band_top [expr {$core_ury - 2 * $pair_height - $back_gap - $pin_keepout}]
 set y [expr {round(($band_top - 20.0) / 0.42) * 0.42}]
 foreach name $left {
   place_pin -pin_name $name -layer Metal3 -location [list 0 $y] -pin_size {1.0 0.2} -force_to_die_boundary
-  set y [expr {$y - 2.52}]
+  set y [expr {$y - [setting FLOORPLAN_LEFT_PITCH 2.52]}]
 }
 if {$y < $margin_y} {
   fail "left pins run below the core"

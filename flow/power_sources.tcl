@@ -70,6 +70,9 @@ foreach net_name {VDD VSS} {
 # SIGN-OFF CONFIGURATION
 # Binary translation keeps every byte outside the two lists as it was.
 set toml_file signoff/tupelo_mip.toml
+if {[info exists ::env(POWER_TOML)]} {
+  set toml_file $::env(POWER_TOML)
+}
 set file [open $toml_file r]
 fconfigure $file -translation binary
 set lines [split [read $file] "\n"]

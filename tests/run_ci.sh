@@ -1,52 +1,139 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and reports each one.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.steps
 
+# STEPS AND LANES
+# A blocked step counts as failed, and its log says why, so that no log of an earlier run stands in for it.
+blocked=
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+  if [ -n "$blocked" ]; then
+    echo "not run: $blocked" > "$log"
+    echo FAIL >> "$tally"
+    echo "FAIL  $name  (0 s), not run: $blocked"
+  elif "$@" > "$log" 2>&1; then
+    echo PASS >> "$tally"
     echo "PASS  $name  ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
+    echo FAIL >> "$tally"
     echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log"
   fi
 }
 
-# FUNCTION
-step vectors python3 model/gen_cases.py --check
-step signoff_function signoff run signoff/tupelo_mip.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
-step four_state tests/xcheck/run.sh
+block_on_failure() {
+  if [ "$(tail -n 1 "$tally")" != PASS ]; then
+    blocked=${blocked:-$1 failed}
+  fi
+}
 
-# RELEASE 1.1 FUNCTION
+lane_pids=()
+lane_names=()
+lane() {
+  local name=$1
+  shift
+  (
+    tally=build/ci/lane_$name.steps
+    start=$SECONDS
+    echo "LANE $name"
+    "$@"
+    echo "lane $name took $((SECONDS - start)) s"
+  ) > "build/ci/lane_$name.txt" 2>&1 &
+  lane_pids+=("$!")
+  lane_names+=("$name")
+}
+
+# SHARED SOURCES
+# The lanes of 1.1, 2.0 and 3.0 read release 1.1's copy of the sources, so it is made once, before they start.
+# Every make that reaches that copy rewrites its stamp, and two lanes doing so at once would race on the file, so
+# their make calls name the copy old (-o) and leave it alone.
+tally=build/ci/shared.steps
 step eco_sources make eco-sources
-step signoff_cc_function signoff run signoff/counter_clear.toml --only lock,design,bench,coverage,mutants -j 8 \
-  --out build/signoff_cc_function
+eco_blocked=
+grep -q FAIL "$tally" && eco_blocked="eco_sources failed"
+old_eco_sources=(-o build/counter_clear/design.json)
 
-# RELEASE 2.0 FUNCTION
-step grade_sources make grade-sources
-step signoff_grade_function signoff run signoff/tupelo_mip_125.toml --only lock,design,bench -j 8 \
-  --out build/signoff_grade_function
+# THREADS
+# The flow stages pin eight threads, so the flow steps take the flow lock in turn and one flow runs at a time, beside
+# the function runs with mutants of 1.0 (-j 4) and 1.1 (-j 3): 15 threads. The benches of 2.0 and 3.0 (-j 3) end
+# while the first flow is still in synthesis, which runs on one thread.
+flow_lock=build/ci/flow.lock
 
-# FLOW THROUGH PLACEMENT
-step flow make repair
-step floorplan_targets make check-floorplan
-step signoff_early make early
+# RELEASE 1.0
+release_1_0() {
+  step vectors python3 model/gen_cases.py --check
+  step signoff_function signoff run signoff/tupelo_mip.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff_function
+  step four_state tests/xcheck/run.sh
+  step flow flock --verbose "$flow_lock" make repair
+  block_on_failure flow
+  step floorplan_targets make check-floorplan
+  step signoff_early make early
+}
 
-# RELEASE 2.0 FLOW THROUGH GLOBAL PLACEMENT
-step grade_flow make grade-place
-step grade_floorplan_targets make grade-ci-flow
-step signoff_grade_early make grade-early
+# RELEASE 1.1
+release_1_1() {
+  blocked=$eco_blocked
+  step signoff_cc_function signoff run signoff/counter_clear.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff_cc_function
+}
+
+# RELEASE 2.0
+release_2_0() {
+  blocked=$eco_blocked
+  step grade_sources make "${old_eco_sources[@]}" grade-sources
+  block_on_failure grade_sources
+  step signoff_grade_function signoff run signoff/tupelo_mip_125.toml --only lock,design,bench -j 3 \
+    --out build/signoff_grade_function
+  step grade_flow flock --verbose "$flow_lock" make "${old_eco_sources[@]}" grade-place
+  block_on_failure grade_flow
+  step grade_floorplan_targets make "${old_eco_sources[@]}" grade-ci-flow
+  step signoff_grade_early make "${old_eco_sources[@]}" grade-early
+}
+
+# RELEASE 3.0
+release_3_0() {
+  blocked=$eco_blocked
+  step compact_sources make "${old_eco_sources[@]}" compact-sources
+  block_on_failure compact_sources
+  step signoff_compact_function signoff run signoff/tupelo_mip_compact.toml --only lock,design,bench -j 3 \
+    --out build/signoff_compact_function
+  step compact_flow flock --verbose "$flow_lock" make "${old_eco_sources[@]}" compact-place
+  block_on_failure compact_flow
+  step compact_floorplan_targets make "${old_eco_sources[@]}" compact-ci-flow
+  step signoff_compact_early make "${old_eco_sources[@]}" compact-early
+}
+
+# LANES
+lane 1.0 release_1_0
+lane 1.1 release_1_1
+lane 2.0 release_2_0
+lane 3.0 release_3_0
+
+# RESULTS
+stopped=0
+for index in "${!lane_pids[@]}"; do
+  name=${lane_names[$index]}
+  wait "${lane_pids[$index]}"
+  status=$?
+  echo
+  cat "build/ci/lane_$name.txt"
+  if [ "$status" -ne 0 ]; then
+    stopped=$((stopped + 1))
+    echo "FAIL  lane $name stopped with status $status before its end"
+  fi
+done
+echo
 
 grep -h "^SIGNOFF\|^figures" build/ci/signoff_function.log build/ci/signoff_cc_function.log \
-  build/ci/signoff_grade_function.log build/ci/signoff_early.log build/ci/signoff_grade_early.log 2>/dev/null
-echo "$passed passed, $failed failed"
+  build/ci/signoff_grade_function.log build/ci/signoff_compact_function.log build/ci/signoff_early.log \
+  build/ci/signoff_grade_early.log build/ci/signoff_compact_early.log 2>/dev/null
+passed=$(cat build/ci/*.steps | grep -c PASS)
+failed=$(($(cat build/ci/*.steps | grep -c FAIL) + stopped))
+echo "$passed passed, $failed failed, $SECONDS s in all"
 [ "$failed" -eq 0 ]
