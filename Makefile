@@ -273,16 +273,19 @@ GRADE_SCRIPT_final := flow/finish.tcl
 # second round's wires brought.
 GRADE_SETTINGS_eco := ECO_ROUNDS=3
 
-define grade_stage
-.PHONY: grade-$(1)
-grade-$(1): $(GRADE_RESULTS)/$(2).odb
-grade-$(1)_inputs := $(GRADE_RESULTS)/$(3).odb $(GRADE_SCRIPT_$(1)) flow/common.tcl $(GRADE_SDC)
-grade-$(1)_settings := $(GRADE_SETTINGS_$(1))
-$(STAMPS)/grade-$(1).sha256: | $(GRADE_RESULTS)/$(3).odb
-$(GRADE_RESULTS)/$(2).odb: $(STAMPS)/grade-$(1).sha256
-	$(GRADE_ENV) $(GRADE_SETTINGS_$(1)) $(OPENROAD) $(firstword $(GRADE_SCRIPT_$(1))) 2>&1 | tee $(GRADE_LOGS)/$(2).log
+# A derived release's stage: its name, the database it writes and the one it reads, then the release's variable
+# prefix, target prefix and stamp folder.
+define derived_stage
+.PHONY: $(5)-$(1)
+$(5)-$(1): $($(4)_RESULTS)/$(2).odb
+$(5)-$(1)_inputs := $($(4)_RESULTS)/$(3).odb $($(4)_SCRIPT_$(1)) flow/common.tcl $($(4)_SDC)
+$(5)-$(1)_settings := $($(4)_SETTINGS_$(1))
+$(6)/$(5)-$(1).sha256: | $($(4)_RESULTS)/$(3).odb
+$($(4)_RESULTS)/$(2).odb: $(6)/$(5)-$(1).sha256
+	$($(4)_ENV) $($(4)_SETTINGS_$(1)) $(OPENROAD) $(firstword $($(4)_SCRIPT_$(1))) 2>&1 | tee $($(4)_LOGS)/$(2).log
 endef
-$(foreach stage,$(GRADE_STAGES),$(eval $(call grade_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+derived_stages = $(foreach stage,$(GRADE_STAGES),$(eval $(call derived_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))),$(1),$(2),$(3))))
+$(call derived_stages,GRADE,grade,$(STAMPS))
 
 grade: $(GRADE_RESULTS)/final.gds
 
@@ -358,31 +361,12 @@ $(COMPACT_RESULTS)/1_synth.odb: $(COMPACT_SYNTH)/1_synth.odb
 	cp $< $@
 endif
 
-# Each stage: its name, the database it writes, the one it reads, and its scripts, as for the grade. The settings
-# of each stage are COMPACT_SETTINGS_<name> (compact/settings.mk) and are part of its stamp.
-COMPACT_SCRIPT_floorplan := flow/floorplan.tcl
-COMPACT_SCRIPT_scan := flow/scan.tcl
-COMPACT_SCRIPT_pdn := flow/pdn.tcl
-COMPACT_SCRIPT_place := flow/place.tcl
-COMPACT_SCRIPT_repair := flow/repair.tcl
-COMPACT_SCRIPT_stitch := flow/scan_stitch.tcl
-COMPACT_SCRIPT_cts := flow/cts.tcl
-COMPACT_SCRIPT_post-cts := flow/post_cts.tcl
-COMPACT_SCRIPT_grt := flow/global_route.tcl
-COMPACT_SCRIPT_route := flow/detail_route.tcl
-COMPACT_SCRIPT_eco := flow/eco.tcl flow/extract.tcl
-COMPACT_SCRIPT_final := flow/finish.tcl
+# Each stage runs the grade's script. The settings of each stage are COMPACT_SETTINGS_<name>
+# (compact/settings.mk) and are part of its stamp.
+$(foreach stage,$(GRADE_STAGES),$(eval COMPACT_SCRIPT_$(word 1,$(subst :, ,$(stage))) = \
+  $$(GRADE_SCRIPT_$(word 1,$(subst :, ,$(stage))))))
 
-define compact_stage
-.PHONY: compact-$(1)
-compact-$(1): $(COMPACT_RESULTS)/$(2).odb
-compact-$(1)_inputs := $(COMPACT_RESULTS)/$(3).odb $(COMPACT_SCRIPT_$(1)) flow/common.tcl $(COMPACT_SDC)
-compact-$(1)_settings := $(COMPACT_SETTINGS_$(1))
-$(COMPACT_STAMPS)/compact-$(1).sha256: | $(COMPACT_RESULTS)/$(3).odb
-$(COMPACT_RESULTS)/$(2).odb: $(COMPACT_STAMPS)/compact-$(1).sha256
-	$(COMPACT_ENV) $(COMPACT_SETTINGS_$(1)) $(OPENROAD) $(firstword $(COMPACT_SCRIPT_$(1))) 2>&1 | tee $(COMPACT_LOGS)/$(2).log
-endef
-$(foreach stage,$(GRADE_STAGES),$(eval $(call compact_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+$(call derived_stages,COMPACT,compact,$(COMPACT_STAMPS))
 
 compact: $(COMPACT_RESULTS)/final.gds
 

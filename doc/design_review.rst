@@ -295,3 +295,126 @@ occupancy, the credit count and every queue output equal in every cycle.
      - low
      - Both are listed in the plan. Neither was near zero in the trial.
      - Sign-off's setup check in run r16.
+
+Release 3.0
+-----------
+
+The plan of the compact outline (the specification, Release 3.0) was reviewed
+from the requirements, the plan, the demand and congestion reports of 1.0 and
+of the trial (runs r18 and r19) and the trial's path reports, by a reviewer
+who had no part in it. The reviewer also timed the same paths in both
+databases and measured cell density by region with read-only queries. The
+outline arithmetic, the pin rows, the macro branch's route and the clock
+targets held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The plan said that a channel's demand is its bank's and does not
+       change with the outline. On the trial's guides the four mouths carry
+       1,073 nets against 956 in 1.0, and bank 1's mouth on Metal5 rose from
+       114 to 158 crossings (69.9%), level with bank 0's 70.5%, with a
+       TopMetal1 strap's vias on its cut line.
+     - high
+     - The text gives the trial's figures and the router's capacity after
+       its layer adjustment. The channels stay 120 um. Bank 1's mouth is
+       judged by detailed routing.
+     - The specification, Release 3.0, Routing demand and channel sizes.
+       Detailed routing of run r20 ends with no violation.
+   * - H2
+     - The plan compared the worst path of each class, which are different
+       paths in 1.0 and the trial. On the same path, ``u_writer3.l0_valid``
+       to a ``u_writer0`` gate fell from +0.984 to +0.434 ns, and the LOD's
+       worst path, at +0.025 ns, was left out.
+     - high
+     - The plan gives same-path figures and no longer claims that no class
+       loses on wire between units. No class was added to the path report.
+     - The specification, Release 3.0, Trial and floorplan attempts, and
+       Repair after routing. Sign-off's setup check in run r21.
+   * - H3
+     - The decision rule to start detailed routing had no numbers, and the
+       congestion evidence merged every region into two.
+     - high
+     - Thresholds are stated, set after the trial from 1.0's figures, with
+       the first-pass overflow by layer and by region.
+     - The specification, Release 3.0, Trial and floorplan attempts.
+   * - H4
+     - The demand figures average a whole cut and ignore the router's layer
+       adjustments, so 70.5% of the free tracks is about 83% of the router's
+       Metal5 capacity, and one gcell row holds 15 of 17 tracks. The band cut
+       at the bottom of the columns duplicated the spine's.
+     - medium
+     - The plan states the adjusted figure and the peak row, quotes the
+       mouth boxes' Metal4 access wiring and drops the duplicate cut.
+     - The specification, Release 3.0, Routing demand and channel sizes.
+   * - H5
+     - The band's height was not derived, and the trial's band under the
+       spine holds 55% of its row area in cells (1.0: 34%). The Regions table
+       put ``pyramid_builder`` in the band, where the placer never puts it.
+     - medium
+     - The density by region is in the plan, and the Regions table is
+       corrected.
+     - Placement and routing of run r20 with no violation.
+   * - H6
+     - The plan routed only the macro branch and said nothing of where the
+       register and ``aclk`` trunks go.
+     - medium
+     - The plan gives the trunks' extent and regions from the trial's tree.
+     - The specification, Release 3.0, Clock trees. ``make
+       compact-check-clocks`` on the final database of run r21.
+   * - H7
+     - Another order of the banks within the columns was not considered.
+     - low
+     - One paragraph argues from the mouths' demand. No order was run.
+     - The specification, Release 3.0, Routing demand and channel sizes.
+   * - H8
+     - The list of what holds left out the starting utilization, which rises
+       from 48% to 57.5%.
+     - low
+     - One sentence states it and why.
+     - The specification, Release 3.0, Outline. ``make
+       compact-check-floorplan``.
+   * - H9
+     - The feed points fall by 16%, not a fifth, and the straps are 25 and
+       26, not 25 of each.
+     - low
+     - Corrected. The estimate stands at about 0.18%.
+     - Sign-off's IR check in runs r20 and r21.
+   * - H10
+     - The plan cited a run with no record, and the 1.0 database measured
+       had no run of its own.
+     - medium
+     - Records r18 (trial) and r19 (rebuild of 1.0, 1.1 and 2.0 from an empty
+       build folder).
+     - ``runs/r18_compact_trial.rst``, ``runs/r19_rebuild.rst``.
+   * - H11
+     - The spine and band of 1.0 were quoted as 718 and 522 um (715.1 and
+       517.9 um), the 405-row die as 3,004,265 um2 (3,004,499), the left
+       pins as starting 20 um below the band's top (30 um below the
+       columns), and 1.0's Pins section gave the left pitch as 3.78 um
+       (2.52 um).
+     - low
+     - Corrected in Release 3.0 and in 1.0's sections.
+     - The specification.
+   * - H12
+     - The released floorplan, floorplan check and power-source scripts now
+       read settings, while the plan said it reused them unchanged.
+     - low
+     - The plan says so. Release 1.0's and 2.0's floorplan databases rebuilt
+       with the new script are identical byte for byte to the released ones.
+     - Run r19.
+   * - H13
+     - Centring the bottom row moves ``load_data[0]`` from 275.42 to
+       187.1 um, so the transform block must line up anew, although 1.0's
+       offsets would still fit.
+     - low
+     - The reason for centring is stated, and the integration notes give the
+       new positions.
+     - The integration notes, Release 3.0.

@@ -467,8 +467,9 @@ channel        120 um x 685 um, one per bank    ``texel_bank``: port-A address r
                                                 registers and muxes, capture registers, with
                                                 hold delay cells and tie cells beside the pins
 spine          770 to 830 um wide, between the  ``gather``, ``bilinear_filter``, ``level_blend``,
-               two macro columns                centred between the two channel heights
-bottom band    560 to 610 um high, full width   ``tile_loader`` and ``pyramid_builder`` under
+               two macro columns                centred between the two channel heights, and
+                                                ``pyramid_builder``, which the placer puts here
+bottom band    560 to 610 um high, full width   ``tile_loader`` under
                                                 the load pins, ``lod_unit`` and
                                                 ``footprint_addr`` under the request pins,
                                                 ``result_queue`` under the result pins,
@@ -505,8 +506,8 @@ left    ``axi_*``                                         98
 The bottom pins are on Metal2 at 4.8 um (ten tracks), with 96 um between the
 three streams. The row is ``284 x 4.8 + 2 x 96 = 1,555 um`` long and is
 centred on a bottom edge of about 2,170 um. The left pins are on Metal3 at
-3.78 um, which takes ``120 x 3.78 = 454 um`` of the 560 to 610 um of left edge
-below the macro column.
+2.52 um (six tracks), which takes ``120 x 2.52 = 302 um`` of the 518 um of
+left edge below the macro column.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1050,7 +1051,10 @@ patched copy (``make eco-sources``), synthesized again with 1.0's settings,
 and its constraints are 1.0's (``compact/constraints``), because the outline
 changes no clock, budget or mode. It reuses the released stage scripts with
 its own settings (``compact/settings.mk``), which give the floorplan its
-outline and channel sizes. An RTL change for area, congestion or timing would
+outline and channel sizes. The floorplan script and its check read those
+settings (``FLOORPLAN_*``) and fall back to 1.0's values, and release 1.0's
+floorplan database rebuilt with them is identical byte for byte to the
+released one. An RTL change for area, congestion or timing would
 be a patch in ``compact/`` with the report that calls for it. No path report
 of the derivative has called for one, and the 2.0 grade's result-queue patch
 is not applied.
@@ -1058,7 +1062,10 @@ is not applied.
 Outline
 ~~~~~~~
 
-Synthesis of 1.1's sources at 8.695 ns gave 30,826 logic cells and
+The starting utilization rises from 1.0's 48% to 57.5%, because an outline
+of 3.0 mm2 leaves no larger core, and the trial's global and detailed routing
+are the evidence that the block still routes. Synthesis of 1.1's sources at
+8.695 ns gave 30,826 logic cells and
 469,656 um2 of cells without ABC's buffers, with 1,205,201 um2 of macros.
 The outline is the largest core on the site and row grid at 1.25:1 whose die,
 with 1.0's margins, stays within 3.0 mm2::
@@ -1067,7 +1074,7 @@ with 1.0's margins, stays within 3.0 mm2::
     die  = 1929.12 x 1549.80 um = 2,989,750 um2
     utilization = (469,656 + 1,205,201) / (1908.96 x 1527.12) = 57.5%
 
-One more row (405) would need a die of 3,004,265 um2. The floorplan reports
+One more row (405 rows and 3,987 sites) would need a die of 3,004,499 um2. The floorplan reports
 58.0% with its tie cells, as 1.0 reports 48.5% for 48.1%. The margins of
 10.08 um at the sides and 11.34 um at top and bottom keep the core origin on
 the tracks, as in 1.0. The project's floorplan check holds the die to
@@ -1105,107 +1112,187 @@ of its vertical tracks and the band 27% of its height.
 Routing demand and channel sizes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The channel and spine sizes come from 1.0's detail-routed database (run r18,
-``compact/routing_demand.tcl``), measured as signal wires crossing cut lines,
-over the tracks of the layer's direction left free by the grid and the macro
-edges. Metal3 and Metal5 run horizontally and Metal2 and Metal4 vertically.
+The channel and spine sizes come from 1.0's detail-routed database, rebuilt
+from an empty build folder in run r19, and from the trial's global routes
+(run r18), both measured by ``compact/routing_demand.tcl``. It counts signal
+wires, or global-route guides where a database has no wires, that cross a
+cut line on a layer of the crossing direction, over the tracks of that layer
+left free by the grid and the macro edges. Metal3 and Metal5 run
+horizontally and Metal2 and Metal4 vertically. Each figure averages its whole
+cut, 120 um at a mouth, and it does not take off the global router's layer
+adjustments (0.3 on Metal3, 0.15 on Metal5 and Metal4).
 
 =============================================  =========  =========  =========  =========
-cut line in release 1.0                        Metal2     Metal3     Metal4     Metal5
+cut line, share of free tracks                 1.0        1.0        trial A    trial A
+                                               Metal3     Metal5     Metal3     Metal5
 =============================================  =========  =========  =========  =========
-bank 0 channel, at the mouth                   --         55.7%      --         66.8%
-bank 1 channel, at the mouth                   --         40.4%      --         42.1%
-bank 2 channel, at the mouth                   --         37.5%      --         32.2%
-bank 3 channel, at the mouth                   --         50.9%      --         27.8%
-channels, at the middle                        --         30 to 43%  --         10 to 22%
-spine, across at the back gap                  25.8%      --         35.9%      --
-spine, across at the lower channels            24.2%      --         22.6%      --
-spine, across at the bottom of the columns     21.2%      --         15.4%      --
-band, across at its mid height                 9.6%       --         3.0%       --
+bank 0 channel, at the mouth                   55.7%      66.8%      52.8%      70.5%
+bank 1 channel, at the mouth                   40.4%      42.1%      46.8%      69.9%
+bank 2 channel, at the mouth                   37.5%      32.2%      44.5%      35.2%
+bank 3 channel, at the mouth                   50.9%      27.8%      50.7%      42.7%
 =============================================  =========  =========  =========  =========
 
-Between 194 and 337 nets leave each mouth, against the estimate of about 150
-under Channel width. The mouth of bank 0 is the busiest cut in the block.
+=============================================  =========  =========
+cut line across the spine, Metal4              1.0        trial A
+=============================================  =========  =========
+at the back gap                                35.9%      49.0%
+at the lower channels                          22.6%      --
+at the bottom of the columns                   15.4%      --
+=============================================  =========  =========
 
-* Channel. A channel's demand is its bank's, and the outline does not change
-  it. At 120 um, bank 0's mouth stands at 67% on Metal5. At 90 um it would
-  stand near 89%, over the 80% that we keep for the detailed router at a
-  mouth where both macros' pins also need access. The channels therefore
-  stay 120 um high, and the soft blockages over the last 40 um stay too.
-* Back gap. It carries no cells and no signal tracks below Metal5 that any
-  route needs, and it stays 30 um, the two keep-outs of 15 um.
-* Spine. Its busiest cut in 1.0 is 35.9% of the Metal4 tracks at the back
-  gap. With a quarter fewer tracks the same wires would fill about 48%, and
-  the trial measured 49% there from its global routes. That leaves the
-  spine room for the gather's repeaters and for repair, so the spine takes
+The 1.0 figures are from wires, the trial's from guides, and 1.0's guides
+read within 3 points of its wires. Between 194 and 337 nets leave each mouth
+in 1.0, against the estimate of about 150 under Channel width, and 1,073
+leave the four mouths in the trial against 956 on 1.0's guides. The demand
+at a mouth therefore depends on the outline as well as on its bank, and bank
+1's mouth gained 39% on Metal5.
+
+* Channel. At 120 um, the busiest mouth (bank 0, Metal5) stands at 70.5% of
+  its free tracks in the trial, about 83% of the router's capacity after the
+  layer adjustment, and its busiest gcell row holds 15 of 17 tracks. At
+  90 um it would stand at 96% of the free tracks on the trial's demand. The
+  channels therefore stay 120 um high, and the soft blockages over the last
+  40 um stay too. The mouth boxes also carry the macro pins' access wiring
+  on Metal4 (53% of the track length at bank 0's mouth in 1.0, 45% in the
+  trial).
+* Back gap. It stays 30 um, the two keep-outs of 15 um, and carries no
+  cells. It carries a few vertical routes between a bank's channel and the
+  one above, which the trial's first pass overflowed (see below).
+* Spine. Its busiest cut is 49% of the Metal4 tracks at the back gap, which
+  leaves room for the gather's repeaters and for repair, so the spine takes
   what the columns leave.
-* Band. Its vertical tracks are 21% full at the bottom of the columns and
-  10% at mid height. Its height is set by the cells under the stream pins,
-  which 1.0 placed in the left two thirds of its band, and by the left-edge
-  pins.
+* Band. Its vertical tracks below the columns are 10% full at mid height in
+  1.0, and its horizontal tracks under the right column's inner edge reach
+  34% of Metal3 in the trial. Its height is what the columns leave. It is
+  held by the density of the cells below, which the trial measured.
+
+=========================================  ==========  ==========
+cell area over row area                    1.0         trial A
+=========================================  ==========  ==========
+band under the spine                       34.0%       55.0%
+band under the right column                22.5%       38.5%
+spine                                      36.1%       42.9%
+channels                                   30.6%       36.1%
+=========================================  ==========  ==========
+
+The placer puts ``pyramid_builder``'s registers in the spine in both
+outlines. The band under the spine is the densest region, and the global
+placement's routability estimate marked 21.2% of all tiles overflowed (1.0:
+17.3%).
+
+The arrangement within the columns stays 1.0's. The two lower banks' mouths
+carry 70% of Metal5 in the trial against 35 to 43% at the upper ones, and
+they are the ones nearest the band. Swapping the pairs would move the busiest
+mouths 590 um further from the loader and the builder and send their write
+buses up the spine past the back gap, its busiest cut. Swapping the banks of
+the two columns changes nothing, because banks 0 and 1 stand at the same
+usage. No order was run as a trial.
 
 Pins
 ~~~~
 
 The pins keep 1.0's pitches, order and edges. The bottom row is
 ``284 x 4.8 + 2 x 96 = 1,555`` um at 4.8 um (ten Metal2 tracks) with 96 um
-between streams, centred on the 1,929 um edge, so it starts 187 um from the
-left corner (1.0: 275 um). The left pins run from 20 um below the band's top
-down at 2.52 um (six Metal3 tracks), 302 um for the 120 pins, from 359.5 um
-to 59.6 um above the die's bottom edge. Both rows move against 1.0's, so the
-chip takes a new LEF and new pin positions.
+between streams, centred on the 1,929 um edge as in 1.0, so it starts 187 um
+from the left corner (1.0: 275 um). Centring keeps each stream under its
+units in the narrower band and leaves the same room at both corners, where
+1.0's offsets would leave 99 um at the right end. The left pins run at
+2.52 um (six Metal3 tracks), 302 um for the 120 pins, from 30 um below the
+bottom of the macro columns (the lower macros' keep-out of 15 um and 15 um
+more), at 359.5 um, down to 59.6 um above the die's bottom edge. Both rows
+move against 1.0's, so the chip takes a new LEF and new pin positions.
 
 Power grid
 ~~~~~~~~~~
 
 The grid keeps 1.0's layers, widths, pitches and offsets from the core
 origin: Metal1 followpins, Metal5 straps at 75.6 um over the rows and at
-40 um over the macros, and TopMetal1 straps at 75.6 um per net, 25 of each
-net in place of 27. The chip's TopMetal2 grid, as assumed in the integration
-notes, crosses them every 100 um with VDD 50 um above the die's bottom edge
-and VSS 50 um above that, which gives the sign-off configuration its feed
-points (``make compact-power-sources``). Release 1.0 dropped 0.145% at
-93.4 mW. The compact grid has about a fifth fewer feed points for the same
-current, so we expect about 0.18%, far under the 3% limit.
+40 um over the macros, and TopMetal1 straps at 75.6 um per net, 25 of VDD and
+26 of VSS in place of 27 and 28. The chip's TopMetal2 grid, as assumed in the
+integration notes, crosses them every 100 um with VDD 50 um above the die's
+bottom edge and VSS 50 um above that. That gives 375 VDD and 390 VSS feed
+points (1.0: 459 and 448), 16% fewer, in the sign-off configuration
+(``make compact-power-sources``). Release 1.0 dropped 0.145% at 93.4 mW.
+With the feed pitch unchanged the drop scales with the current per feed
+point, so we expect about 0.18%, far under the 3% limit. Sign-off measures
+it.
 
-The trial showed one effect of the new outline on routing. At the inner edge
-of the right column a VSS strap of TopMetal1 falls on the mouth line of banks
-1 and 3, and its vias down to the Metal1 rows take 60 Metal5 tracks there
-instead of 15. Those mouths carry less than bank 0's, and the trial routed
-without overflow, so the grid offsets stay those of 1.0.
+At the inner edge of the right column a VSS strap of TopMetal1 falls on the
+mouth line of banks 1 and 3, and its vias down to the Metal1 rows take 60
+Metal5 tracks there instead of 15. Bank 1's mouth, the second busiest, routed
+without a detailed-routing violation in the first build (run r20), so the
+grid offsets stay those of 1.0.
 
 Clock trees
 ~~~~~~~~~~~
 
-The trees are built as in 1.0 by the released scripts, which place the
-trunks from the macro positions. The macro branch runs from the ``core_clk``
-pin along the band to the middle of the spine, up to the height between the
-two pairs, out to both columns and into each channel. Its runs to the spine
-and out to each column are about 90 um shorter than in 1.0, and its rise is
-the same. The register tree's trunk
-reaches the clock gates at one depth.
+The trees are built as in 1.0 by the released scripts. The macro branch is
+placed from the macro positions. It runs from the ``core_clk`` pin along the
+band to the middle of the spine, up to the height between the two pairs, out
+to both columns and into each channel. Its runs to the spine and out to each
+column are about 90 um shorter than in 1.0, and its rise is the same
+(604 um).
+
+The trunks of ``core_clk``'s register tree and of ``aclk`` run from their
+pins to the clock gates and heads. The tree builder places their buffers over
+the spread of those gates and never on a macro. In the trial they are 169
+buffers from 22 to 1,671 um across and 55 to 1,264 um up, 67 in the band, 56
+in the spine and 46 in the channels.
+
+In the first build (run r20) one branch buffer of ``core_clk``'s trunk stood
+in bank 0's channel and drove four groups in the band below the macro. Its
+net and its parent's routed round the macro through the spine, those groups
+came out 0.2 ns late, and the spread reached 0.316 ns at sign-off's
+capacitance. The band's 79 gates and heads therefore get a trunk of their own
+(``CTS_BAND_TRUNK``), from a root beside the clock pin, and the 137 above the
+band another. No branch then crosses a macro column to reach the band.
 
 The clock targets hold unchanged, because the period, the macro's read and
 the sign-off rule on port registers are 1.0's: the ``core_clk`` register
 spread at most 0.3 ns, ``aclk`` within 0.2 ns of ``core_clk``, and a macro
-lead of 0.3 to 0.7 ns at the slow corner. The trial's tree met them with
-room: an insertion of 2.252 ns (1.0: 2.426 ns), a spread of 0.144 ns
-(0.171 ns) and a macro lead of 0.505 ns (0.533 ns) at the slow corner.
+lead of 0.3 to 0.7 ns at the slow corner. The trial's tree met them on
+placement estimates, with an insertion of 2.252 ns (1.0: 2.426 ns), a spread
+of 0.144 ns (0.171 ns) and a macro lead of 0.505 ns (0.533 ns) at the slow
+corner, and the second build's routed tree with a spread of 0.199 ns, an
+offset of -0.156 ns and a lead of 0.423 to 0.534 ns.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The first build also missed setup by 0.158 ns on ``u_writer3.l0_valid``,
+whose net reaches eleven loads in three channels from one flip-flop and took
+0.59 ns more once routed than global routing had estimated, and one macro
+output by 0.05 fF of capacitance. The post-route ECO therefore repairs setup
+against the extracted wires in each round (``ECO_SETUP_MARGIN``, 0.05 ns),
+and runs a third round of capacitance and hold repair, as the 125 MHz grade
+does.
 
 Trial and floorplan attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trial (run r18) placed 1.1's synthesis on this floorplan and took it
-through global routing with the released stage scripts. Each floorplan is
-judged there, by the overflow of the first routing pass by region, the
-overflow left after rip-up and the worst path of each class, against 1.0's
-rebuilt database at the same stage.
+through global routing with the released stage scripts. A floorplan goes on
+to detailed routing when, at global routing:
+
+* no layer overflows after rip-up,
+* the first pass overflows no region other than the macros by more than
+  twice 1.0's total outside the macros (131),
+* the worst path under the flow's constraints is no worse than -0.1 ns, and
+  every path below zero is a ``scan_en`` or ``test_mode`` path, which only
+  the flow's constraints time at the functional period.
+
+These thresholds were set after the trial, from 1.0's figures at the same
+stage, and attempt A meets them.
 
 ==============================================  ============  ============
 figure at global routing                        1.0           3.0, trial A
 ==============================================  ============  ============
-overflow of the first pass, over the macros     5,469         6,585
-overflow of the first pass, elsewhere           131           108
+first-pass overflow, Metal2                     1,546         1,041
+first-pass overflow, Metal3                     5             9
+first-pass overflow, Metal4                     2,931         5,362
+first-pass overflow, Metal5                     1,118         281
+first-pass overflow over the macros             5,469         6,585
+first-pass overflow elsewhere                   131           108
 overflow after rip-up                           0             0
 wire length                                     2.92 m        2.94 m
 setup before the stage's repair                 -0.629 ns     -1.137 ns
@@ -1214,17 +1301,29 @@ hold after it, slow corner                      +0.138 ns     +0.157 ns
 hold after it, fast corner                      +0.107 ns     +0.114 ns
 ==============================================  ============  ============
 
-The first pass of the global router routes straight over the macros, where
-no vertical track exists, in both outlines, and rip-up moves those routes
-into the spine and the channels. The worst path after repair in the trial is
-``scan_en`` to a clock gate's test enable, which only the flow's own
-constraints time at the functional period. The worst functional paths are
-``req_valid`` to an event counter's gate (+0.084 ns), the filter's arithmetic
-(+0.178 ns) and the blend (+0.719 ns), and 1.0 stood at +0.122, +0.192 and
-+0.729 ns on the same classes. No class misses on wire between units, so the
-trial's floorplan (attempt A) is the release's floorplan.
+The first pass routes straight over the macros, where no vertical track
+exists, in both outlines, and rip-up moves those routes into the spine and
+the channels. Outside the macros the trial's first pass overflowed in the
+spine (36), the back gaps (53) and the channels (19), where 1.0 overflowed
+in the band (59), the channels (43) and the spine (29).
 
-If a later stage had missed, the next attempts would have been, in order, a
-grid offset that keeps the TopMetal1 straps off the mouth lines, and a band
-raised by narrowing the back gap to the keep-outs' minimum, each judged again
-at global routing.
+The worst path after repair is ``scan_en`` to a clock gate's test enable.
+The same paths timed in both databases show where the outline costs wire:
+
+=====================================================  ============  ============
+path at global routing, ``func``, slow corner          1.0           trial A
+=====================================================  ============  ============
+``u_writer3.l0_valid`` to a ``u_writer0`` clock gate    +0.984 ns     +0.434 ns
+``req_valid`` to an event counter's clock gate          +0.552 ns     +0.084 ns
+``u_lod`` position to ``out_level``                     +0.096 ns     +0.025 ns
+filter arithmetic, worst                                +0.192 ns     +0.178 ns
+level blend into the result queue, worst                +0.729 ns     +0.719 ns
+=====================================================  ============  ============
+
+The writer's path crosses from bank 0's channel to bank 2's on one inverter
+and lost 0.55 ns. Part of the counter gate's loss is 1.1's added term in the
+gate enable, which 1.0 does not have. No path misses, so the trial's
+floorplan (attempt A) became the release's floorplan. Had a later stage
+missed, the next attempts would have been, in order, a grid offset that keeps
+the TopMetal1 straps off the mouth lines, and a band raised by narrowing the
+back gap to the keep-outs' minimum, each judged again at global routing.

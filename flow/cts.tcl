@@ -206,11 +206,45 @@ foreach output $gate_outputs {
 puts "clock_drivers [llength $drivers] leaf_buffers $leaves"
 detailed_placement
 
+# BAND TRUNK
+# CTS_BAND_TRUNK, where set, gives the gates and heads below the macro columns a core_clk trunk of their own, with
+# its root beside the clock pin. In one tree, a branch buffer of the builder's can land in a channel and drive the
+# band below it, and that net routes round the macro through the spine. In the compact outline such groups came out
+# 0.2 ns late after routing.
+set trunk_nets [list [$clock_net getName]]
+if {[info exists ::env(CTS_BAND_TRUNK)] && $::env(CTS_BAND_TRUNK) ne ""} {
+  set column_bottom [[$block getCoreArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
+    }
+  }
+  set band {}
+  set upper {}
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set item [list {*}[location [$iterm getInst]] $iterm]
+    if {[lindex $item 1] < $column_bottom} {
+      lappend band $item
+    } else {
+      lappend upper $item
+    }
+  }
+  lassign [location [$block findBTerm core_clk]] root_x root_y
+  set root_x [expr {[[$block getCoreArea] xMin] + round(12 * $dbu)}]
+  set band_net [new_buffer clock_band_root sg13g2_buf_16 $clock_net $root_x $root_y]
+  move_sinks $band $band_net
+  set upper_net [new_buffer clock_upper_root sg13g2_buf_16 $clock_net $root_x $root_y]
+  move_sinks $upper $upper_net
+  set trunk_nets [list [$band_net getName] [$upper_net getName]]
+  puts "clock_band_trunk_sinks [llength $band] upper [llength $upper]"
+}
+
 # CLOCK TRUNKS
 # The tree builder buffers only the nets it is given, so each clock gets a trunk to its gates and heads and the leaf
 # nets stay as built. The buffers must not land on a macro, since legalizing them hundreds of microns away broke the
 # clock slew limit.
-clock_tree_synthesis -clk_nets [list [$clock_net getName] [[[$block findBTerm aclk] getNet] getName]] \
+clock_tree_synthesis -clk_nets [list {*}$trunk_nets [[[$block findBTerm aclk] getNet] getName]] \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 detailed_placement

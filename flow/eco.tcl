@@ -463,6 +463,12 @@ set rounds 2
 if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
   set rounds $::env(ECO_ROUNDS)
 }
+# ECO_SETUP_MARGIN, where set, repairs setup against the extracted wires in each round ahead of hold, for a long net
+# that detailed routing made slower than global routing had estimated.
+set setup_margin ""
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set round 0
 set markers 0
 set antenna_nets 0
@@ -478,6 +484,9 @@ while {$round < $rounds} {
     trim_clock_leaves $prefix
   }
   repair_heavy_nets $limits $prefix
+  if {$setup_margin ne ""} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
   repair_timing -hold -hold_margin 0.11 -setup_margin 0.1
   report_figures ${prefix}_repaired
   legalize_new_cells $before
