@@ -650,6 +650,85 @@ sign-off SDCs within 0.30 ps, and the access test routed 407 of 407 nets with
 for byte to 1.1's (and so to 1.0's), so the abstract, the pins and the
 supply straps that the chip floorplan rests on are unchanged.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.1's function at 115 MHz in a compact outline (the
+specification, Release 3.0). The ports, their edges, layers and order, the
+clocks, the port budgets, the supply layers and the eight macros are those of
+1.1. The die is 1929.12 x 1549.80 um (2,989,750 um2) in place of 2106.24 x
+1689.66 um, and the block is implemented again from synthesis.
+
+What the chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must take every view of 3.0 in place of 1.1's (``make views
+RELEASE=3.0``, into ``build/compact/views``), and its floorplan must give the
+block the new outline. The file and cell names are those of 1.0. Against
+1.1's abstract, the LEF of 3.0 differs in:
+
+* its size, ``SIZE 1929.12 BY 1549.8`` in place of ``2106.24 BY 1689.66``,
+* the bottom pins, each 88.32 um further left, from ``load_data[0]`` at
+  187.20 um to ``res_ready`` at 1,742.40 um (1.1: 275.52 to 1,830.72 um),
+* the left pins, each 139.86 um lower, from 59.64 to 359.52 um (1.1: 199.50
+  to 499.38 um),
+* the supply straps, 25 ``VDD`` and 26 ``VSS`` TopMetal1 straps over the
+  new height, in place of 27 and 28,
+* the obstructions, one rectangle on each of Metal1 to TopMetal1 from the
+  origin to (1919.04, 1539.09) um, in place of (2097.745, 1678.95) um.
+
+The pin-order file keeps 1.1's order, pin for pin, with the new centres. The
+bottom row is still centred on the bottom edge, so the abutting transform
+block must place its stream pins 88.32 um further left relative to the
+block's corner. With the chip grid assumed under Supply, the block has 375
+``VDD`` and 390 ``VSS`` feed points (1.1: 459 and 448), and its static IR
+drop at those points is 0.13% on each rail at 93.0 mW.
+
+The cells, the scan chains' order and the clock tree are new, so the chip's
+ATPG patterns must be generated from the 3.0 netlist. The register map and
+the driver are 1.1's.
+
+What the chip need not change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* the clocks, their periods and relation, and every port budget
+* the port list, the edge and layer of each pin, and the pin order
+* the supply layers (TopMetal1 pins, TopMetal2 left to the chip) and the
+  chip grid's pitch and offsets assumed under Supply
+* the eight macros and the memory test, which stays the chip's
+* the register map and the driver of 1.1
+
+Clocks and views of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of 3.0 is built anew, with a trunk of its own for the band below
+the macro columns. Its insertion, from the clock pin to the register clock
+pins with the sign-off driver on the pin, is below, macros left out. The
+macro branch leads the ``core_clk`` registers by 0.42 to 0.53 ns at the
+slow corner.
+
+==========  ======  =====================================
+clock       corner  3.0, mean (first, last)
+==========  ======  =====================================
+core_clk    slow    2.390 ns (2.275, 2.474)
+aclk        slow    2.234 ns (2.229, 2.240)
+core_clk    fast    1.017 ns (0.962, 1.073)
+aclk        fast    0.945 ns (0.942, 0.949)
+==========  ======  =====================================
+
+The stand-alone SDCs of 3.0 count the port budgets from
+``u_pyramid.g_level[2].out_texel[10]$_DFF_PN0_/CLK`` for ``core_clk`` and
+``u_regs.axi_rdata[19]$_DFFE_PN0P_/CLK`` for ``aclk``, within 1.70 ps of the
+mean register arrival at every corner.
+
+``make views RELEASE=3.0`` writes the views from ``build/compact/results``
+into ``build/compact/views``, with the derivative's mode SDCs
+(``compact/constraints``), and runs the five checks of 1.0 with the same
+tolerances. In run r21 all five passed. The models agree with the final
+database within 0.22 ps at both corners, the stand-alone SDCs with the
+sign-off SDCs within 1.78 ps, and the access test routed 407 of 407 nets with
+375 and 390 supply vias.
+
 Not checked
 -----------
 

@@ -674,3 +674,28 @@ low, reset free at any cycle), run during the grade's design review and not
 kept in the repository, showed every entry, the occupancy, the credit count
 and every output equal in every cycle. The patch adds no mutant that
 survives sign-off's draw, and no bench fault was found.
+
+Release 3.0
+-----------
+
+The compact derivative runs the bench of release 1.1 unchanged, on 1.1's
+patched copy of the sources synthesized again, at 8.695 ns. The bench was
+not edited, and the derivative adds no patch of its own.
+
+=====================================  ==============================  ======
+check                                  result                          run
+=====================================  ==============================  ======
+bench, twelve runs, RTL                every run passes, the workload  r21
+                                       figures equal 1.1's (100%,
+                                       0 stalls, latency 12, 0 load
+                                       stalls, 18,738 cycles)
+coverage                               100% of lines and branches      r21
+mutants                                26 of 30 and 19 of 20, the      r21
+                                       survivors of 1.1
+gate-level runs, synthesized and       every run passes                r21
+final netlist
+RTL against the derivative's netlist   passes, 265 of 16,481 compare   r21
+                                       points on random simulation
+=====================================  ==============================  ======
+
+No bench fault and no new surviving mutant was found.

@@ -50,3 +50,20 @@ tupelo_mip_125,setup_slack_ns,0.05767
 tupelo_mip_125,synth_cells,39410
 tupelo_mip_125,timed_endpoints,28556
 tupelo_mip_125,wire_length_um,2.2774e+06
+tupelo_mip_compact,bench_cycles,18738
+tupelo_mip_compact,bench_load_stall_cycles,0
+tupelo_mip_compact,bench_max_latency_cycles,12
+tupelo_mip_compact,bench_sample_rate_pct,100
+tupelo_mip_compact,bench_stall_cycles,0
+tupelo_mip_compact,cell_area_um2,637647
+tupelo_mip_compact,core_area_um2,2.91521e+06
+tupelo_mip_compact,die_area_um2,2.98975e+06
+tupelo_mip_compact,excepted_endpoints,0
+tupelo_mip_compact,exceptions,4
+tupelo_mip_compact,hold_slack_ns,0.110601
+tupelo_mip_compact,period_ns,8.695
+tupelo_mip_compact,power_mw,93.0387
+tupelo_mip_compact,setup_slack_ns,0.483396
+tupelo_mip_compact,synth_cells,39446
+tupelo_mip_compact,timed_endpoints,28510
+tupelo_mip_compact,wire_length_um,2.26031e+06
