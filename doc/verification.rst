@@ -663,7 +663,8 @@ coverage                               100% of lines and branches      r16
 mutants                                26 of 30 and 19 of 20, the      r16
                                        survivors of 1.1
 gate-level runs, synthesized and       every run passes from three     r16
-final netlist                          random starts and from all ones
+final netlist                          random starts and from all
+                                       ones
 RTL against the grade's netlist        passes, 269 of 16,481 compare   r16
                                        points on random simulation
 =====================================  ==============================  ======
