@@ -43,6 +43,11 @@ The record check passed in all four, so every main figure lies within 2% of
 last digit shown. Release 3.0's ``aclk`` offset is -0.156 ns and its macro
 lead 0.423 to 0.534 ns at the slow corner.
 
+On the same build, ``signoff run signoff/tupelo_mip_compact.toml -j 14
+--release`` passed with 31 passed and nothing open (01:35 to 02:13), with the
+kit's extra DRC rules left out at this size, as in the release runs of 1.1
+and 2.0.
+
 ``make views RELEASE=3.0`` built 3.0's views from the same database and
 passed its five checks, and ``make views`` built 1.1's beside them for the
 comparison of the abstracts in the integration notes. Both pin-order files

@@ -184,6 +184,50 @@ that the stage was not reached, so the figure does not exist yet.
      - 0 (router and KLayout deck)
      - SIGNOFF PASS on all three, every project script passes
 
+   * - r18
+     - c04486b + 3.0 set-up
+     - release 3.0 trial, attempt A, through global routing; 1.0's routing
+       demand
+     - -0.035 (flow constraints, ``scan_en``), +0.084 functional
+     - --
+     - +0.157 / +0.114
+     - 0 after rip-up (first pass 6,693, of which 6,585 over the macros)
+     - --
+     - 58.0% at the floorplan; 30,826 logic cells
+
+   * - r19
+     - c04486b
+     - releases 1.0, 1.1 and 2.0 rebuilt from an empty build folder to GDS
+     - as r12 and r16
+     - --
+     - --
+     - 0
+     - --
+     - final databases of 1.0 and 1.1 identical to r12's by SHA-256
+
+   * - r20
+     - 561e413 + settings
+     - release 3.0 first build and sign-off; second build from the tree
+     - -0.158 (extracted, func), first build
+     - -0.360
+     - +0.092 (worst mode and corner)
+     - 0
+     - 0 (router and KLayout deck)
+     - 638,304; SIGNOFF FAIL on setup and one macro output at 64.05 fF;
+       spread 0.316 ns, then 0.199 ns in the second build
+
+   * - r21
+     - 8461b38
+     - release 3.0 sign-off with ``--record``, views; ``make signoff`` of
+       the four configurations side by side
+     - +0.434 / +0.433 / +0.058 / +0.483 (1.0 / 1.1 / 2.0 / 3.0)
+     - 0
+     - +0.110 / +0.109 / +0.110 / +0.111
+     - 0
+     - 0 (router and KLayout deck)
+     - 637,647 (3.0); SIGNOFF PASS on all four, every project script and the
+       views of 3.0 pass
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -198,6 +242,11 @@ routed database, with the figures before and after and the trials that shaped th
 ``r14_mutants_under_load.rst`` the mutant check under load, and ``r15_grade_first_build.rst``
 the first build of release 2.0 and its capacitance miss, and ``r16_grade_signoff.rst`` its
 sign-off at 125 MHz, and ``r17_three_configurations.rst`` the three releases signed off side by side.
+``r18_compact_trial.rst`` covers the trial of the compact outline with 1.0's routing demand,
+``r19_rebuild.rst`` the rebuild of releases 1.0, 1.1 and 2.0 from an empty build folder,
+``r20_compact_build.rst`` the first builds of release 3.0 with their misses and fixes, and
+``r21_four_configurations.rst`` the sign-off of release 3.0 and of all four configurations.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
 ``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12,
-and ``grade125.png``, the layout of release 2.0, from r16.
+and ``grade125.png``, the layout of release 2.0, from r16, and ``compact.png``, the layout of
+release 3.0, from r21.

@@ -7,7 +7,8 @@ stream, builds each tile's six-level pyramid into eight two-port 512x32 SRAMs
 levels from tile to tile), and answers one trilinear sample per cycle at
 115 MHz while the next tile loads. It is a flat block on IHP SG13G2 with an
 AXI4-Lite register bank on a synchronous 57.5 MHz clock. Release 2.0 is a
-125 MHz grade of the same function in the same outline and pins.
+125 MHz grade of the same function in the same outline and pins, and release
+3.0 the same function at 115 MHz in a compact outline of 2.99 mm2.
 
 ![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
@@ -15,7 +16,28 @@ AXI4-Lite register bank on a synchronous 57.5 MHz clock. Release 2.0 is a
 |---|---|---|---|
 | 1.0 | 4e4c8b3 | the design as specified | r11, and again in r12 |
 | 1.1 | dd31850 | the five event counters clear on a write to their address, made as an ECO on 1.0's routed database | r12 |
-| 2.0 | f3982f3 | 1.1's function at 125 MHz (core_clk 8.0 ns, aclk 16.0 ns), implemented again from synthesis in 1.0's outline, pins, grid and macro placement | r16, and again in r17 |
+| 2.0 | f3982f3 | 1.1's function at 125 MHz (core_clk 8.0 ns, aclk 16.0 ns), implemented again from synthesis in 1.0's outline, pins, grid and macro placement | r16, again in r17 and r21 |
+| 3.0 | 8461b38 | 1.1's function at 115 MHz in an outline of 1929.12 x 1549.80 um (2,989,750 um2), implemented again from synthesis with 1.0's pins, pin order and macro arrangement | r21 |
+
+**Release 3.0** is commit 8461b38, signed off by run r21. Its sources are
+1.1's patched copy, synthesized again with 1.0's settings, and its
+constraints are 1.0's (`compact/constraints`). It runs the released stage
+scripts with its own settings (`compact/settings.mk`): the compact outline
+and 1.0's channel sizes in the floorplan, a `core_clk` trunk of its own for
+the band below the macros, and a post-route ECO that also repairs setup and
+takes a third round. The plan, derived from 1.0's measured routing demand and
+a trial on the new floorplan, is the specification's Release 3.0 section,
+and its review is in `doc/design_review.rst` (H1 to H13). The trial, the
+rebuild of the released levels, the first builds and the sign-off are in
+`runs/r18` to `r21`. In r21, `signoff run signoff/tupelo_mip_compact.toml
+--record` gave **SIGNOFF PASS** (30 passed) and wrote the derivative's rows
+of `runs/signoff.csv`, and `make signoff` then signed off all four
+configurations side by side and ran the project's scripts on each final
+database. `signoff run signoff/tupelo_mip_compact.toml --release` passed on
+the same build (31 passed, the kit's extra DRC rules left out at this size as
+in 1.1 and 2.0). `make compact-signoff` builds and signs off 3.0 alone, and `make
+views RELEASE=3.0` builds and checks its views. The layout is in
+`runs/compact.png`.
 
 **Release 2.0** is commit f3982f3, signed off at 125 MHz by run r16
 (`signoff run signoff/tupelo_mip_125.toml --record`, **SIGNOFF PASS**) and
@@ -58,34 +80,38 @@ The RTL is frozen as of commit 6f2baab. Later RTL changes need a reason from a
 report, a review or a failing test, recorded in `runs/`. The outline was fixed
 at RTL freeze and is stated in the floorplan: die 2106.24 x 1689.66 um (core
 2086.08 x 1666.98 um, 1.25:1, long edge at the bottom), `die_area_um2`
-3,558,829. The frozen netlist fills it to 48.5% at the floorplan.
+3,558,829. The frozen netlist fills it to 48.5% at the floorplan. Release
+3.0 has its own outline, die 1929.12 x 1549.80 um (core 1908.96 x 1527.12 um,
+1.25:1), `die_area_um2` 2,989,750, filled to 58.0% at the floorplan.
 
 ## Targets and results
 
-| target (the specification's) | 1.0 (r11, 4e4c8b3) | 1.1 (r12, dd31850) | 2.0 (r16, f3982f3) |
-|---|---|---|---|
-| core_clk and aclk periods | 8.695 and 17.39 ns | 8.695 and 17.39 ns | 8.0 and 16.0 ns |
-| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | 100% | 100% |
-| no request stall on the sustained workload | 0 cycles | 0 cycles | 0 cycles |
-| latency at most 13 cycles with the result port ready | 12 | 12 | 12 |
-| no load stall at one tile every 288 cycles | 0 cycles | 0 cycles | 0 cycles |
-| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (r01, 0d4d038), 30,238 at sign-off | 30,566 at sign-off | 30,747 at sign-off |
-| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | the same outline, die area goal passed | the same outline, 48.5%, die area goal passed |
-| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | +0.433 ns | +0.058 ns at 8.0 ns |
-| hold at the slow and fast corners | +0.110 ns, worst mode and corner | +0.109 ns | +0.110 ns |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | the same | the same |
-| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | 0.145% worst rail at 93.4 mW | 0.161% worst rail at 102.1 mW (125 MHz) |
-| DRC and LVS clean | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes |
-| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | 66 ps, no pin over | 83 ps, no pin over |
-| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS |
-| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins, and Release 2.0) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | 0.286 ns slow, 0.170 ns fast | 0.287 ns slow, 0.131 ns fast |
-| hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked (`make views RELEASE=1.0`) | built and checked (`make views`) | built and checked (`make views RELEASE=2.0`) |
-| 1.1: cells added at most 240 (the specification, Release 1.1, Gate-level change) | | 215 | |
-| 1.1: nets rerouted at most 500 | | 474 | |
-| 1.1: no released cell moved, resized or removed; ports, pins, order, outline, placement and clock tree kept | | 0, 0, 0; frozen check passes | |
-| 2.0: macro lead at least 0.45 ns at 8.0 ns (the specification, Release 2.0) | | | 0.492 to 0.574 ns slow |
+| target (the specification's) | 1.0 (r11, 4e4c8b3) | 1.1 (r12, dd31850) | 2.0 (r16, f3982f3) | 3.0 (r21, 8461b38) |
+|---|---|---|---|---|
+| core_clk and aclk periods | 8.695 and 17.39 ns | 8.695 and 17.39 ns | 8.0 and 16.0 ns | 8.695 and 17.39 ns |
+| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | 100% | 100% | 100% |
+| no request stall on the sustained workload | 0 cycles | 0 cycles | 0 cycles | 0 cycles |
+| latency at most 13 cycles with the result port ready | 12 | 12 | 12 | 12 |
+| no load stall at one tile every 288 cycles | 0 cycles | 0 cycles | 0 cycles | 0 cycles |
+| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (r01, 0d4d038), 30,238 at sign-off | 30,566 at sign-off | 30,747 at sign-off | 30,826 at sign-off |
+| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | the same outline, die area goal passed | the same outline, 48.5%, die area goal passed | its own outline, 58.0% (57.5% without ties), die area goal of at most 3.0 mm2 passed |
+| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | +0.433 ns | +0.058 ns at 8.0 ns | +0.483 ns |
+| hold at the slow and fast corners | +0.110 ns, worst mode and corner | +0.109 ns | +0.110 ns | +0.111 ns |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | the same | the same | the same |
+| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | 0.145% worst rail at 93.4 mW | 0.161% worst rail at 102.1 mW (125 MHz) | 0.13% worst rail at 93.0 mW |
+| DRC and LVS clean | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes |
+| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | 66 ps, no pin over | 83 ps, no pin over | 77 ps, no pin over |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS |
+| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins, and Release 2.0) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | 0.286 ns slow, 0.170 ns fast | 0.287 ns slow, 0.131 ns fast | 0.199 ns slow, 0.111 ns fast |
+| hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked (`make views RELEASE=1.0`) | built and checked (`make views`) | built and checked (`make views RELEASE=2.0`) | built and checked (`make views RELEASE=3.0`) |
+| 1.1: cells added at most 240 (the specification, Release 1.1, Gate-level change) | | 215 | | |
+| 1.1: nets rerouted at most 500 | | 474 | | |
+| 1.1: no released cell moved, resized or removed; ports, pins, order, outline, placement and clock tree kept | | 0, 0, 0; frozen check passes | | |
+| 2.0: macro lead at least 0.45 ns at 8.0 ns (the specification, Release 2.0) | | | 0.492 to 0.574 ns slow | |
+| routed wire length | 2.259 m | 2.269 m | 2.277 m | 2.260 m |
+| 3.0: die area at most 3.0 mm2, 1.25:1, long edge at the bottom (the specification, Release 3.0) | | | | 2,989,750 um2, core 1.2500:1, `make compact-check-floorplan` passes |
 
-Coverage by the bench is 100% of lines and branches in both releases, and the
+Coverage by the bench is 100% of lines and branches in every release, and the
 mutant bars are met (26 of 30 over all modules, 19 of 20 in control logic). The project's clock check (`make check-clocks`, on the extracted final
 database, with the capacitance scaled per corner as sign-off scales it) also
 meets the core_clk to aclk offset target of 0.2 ns (-0.029 and -0.034 ns) and
@@ -102,9 +128,12 @@ corner spread. The review findings and where each is covered are in
 `make views` writes the hand-off views of release 1.1 into
 `build/counter_clear/views` from the ECO's final database and checks them.
 `make views RELEASE=1.0` writes those of 1.0 into `build/views`, and `make
-views RELEASE=2.0` those of the 125 MHz grade into `build/grade125/views`.
-The files have the same names in every release, and the LEF and pin-order
-file of 1.1 and 2.0 are identical to 1.0's. None of them is committed.
+views RELEASE=2.0` those of the 125 MHz grade into `build/grade125/views`,
+and `make views RELEASE=3.0` those of the compact derivative into
+`build/compact/views`. The files have the same names in every release. The
+LEF and pin-order file of 1.1 and 2.0 are identical to 1.0's, and 3.0's keep
+the pin order with a new size, pin positions, straps and obstructions, as the
+integration notes list. None of them is committed.
 
 | view | files |
 |---|---|
@@ -151,7 +180,34 @@ Every target in the table is met. These points remain open:
   four loads, up to about 39 runnable threads on 15 cores and sign-off
   pinned to two cores, all gave 26 with the same verdicts (r14), because the
   proofs are bounded by CPU time, and so did the three configurations signed
-  off side by side in r17. The earlier run's cause is still not known.
+  off side by side in r17 and the four in r21. The earlier run's cause is
+  still not known.
+- Every signed-off database was built from an empty build folder in the
+  session of r19 to r21, but no single `make signoff` took all four levels
+  from empty. Releases 1.0, 1.1 and 2.0 were rebuilt in a fresh clone (r19),
+  with 1.0's and 1.1's final databases identical to r12's, and 3.0 in the
+  working checkout (r18, r20). `make signoff` in r21 reused those builds.
+- Release 3.0: one floorplan was judged at global routing (attempt A). It
+  met the thresholds for detailed routing, which were set after the trial
+  from 1.0's figures at the same stage (the design review, H3), so the other
+  two attempts that the specification names were not run. No other order of
+  the banks was tried.
+- Release 3.0: the mouths of banks 0 and 1 carry about 70% of their free
+  Metal5 tracks on the trial's global routes, about 83% of the router's
+  capacity after its layer adjustment, and at bank 1's mouth a TopMetal1
+  strap's vias take 60 of those tracks. Both routed without a violation.
+- Release 3.0: on the same paths, the outline costs wire. The writers'
+  `l0_valid` net, which reaches three channels, stood 0.55 ns below 1.0 at
+  global routing, and the first build missed setup on it by 0.158 ns until
+  the post-route ECO repaired setup. The equivalence check leaves 265 of
+  16,481 compare points to random simulation.
+- Release 3.0: its clock tree gives the band below the macros a trunk of its
+  own (`CTS_BAND_TRUNK`), because one tree put a branch buffer in a channel
+  that drove the band round a macro (r20). The spread is 0.199 ns, and the
+  macro lead 0.423 ns at its least, against the plan's 0.3 to 0.7 ns.
+- Release 3.0: the cells, the scan chains and the tree are new, so the chip
+  generates the scan patterns of 3.0 from its netlist, and takes its new
+  LEF, pin positions, timing models, netlist, SPEF and GDS.
 - Release 2.0: its setup margin at 8.0 ns is +0.058 ns, in the filter and
   blend arithmetic. The grade keeps 1.0's floorplan and uses the released
   stage scripts, so that margin is what synthesis at 8.0 ns and the released
@@ -205,16 +261,23 @@ repository.
 
     make ci
 
-It checks the generated vectors against the model, runs
-`signoff run --only lock,design,bench,coverage,mutants`, the four-state reset
-check in Icarus, the flow through detailed placement with its floorplan and
-scan checks, and `signoff run --early` on the placed database. For release
-2.0 it runs the grade's bench at 8.0 ns (`--only lock,design,bench`), its
-flow through global placement with the floorplan and scan checks, and
-`signoff run --early` on that placement. `.ci/run` installs what it needs
-and calls it. In a fresh clone of commit 5654d18 with an empty HOME it passed
-all 13 steps in 22 min 40 s, with a sign-off run sharing the machine, over
-the 20 minutes that CI aims at. The grade's steps took 7 min of it.
+It runs the checks of the four releases in four lanes side by side. Release
+1.1's patched copy of the sources (`make eco-sources`) is made first, because
+the lanes of 1.1, 2.0 and 3.0 read it.
+
+| lane | what it runs |
+|---|---|
+| 1.0 | the generated vectors against the model, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the flow through detailed placement with its floorplan and scan checks, and `signoff run --early` on the placed database |
+| 1.1 | `signoff run --only lock,design,bench,coverage,mutants` on the patched copy |
+| 2.0 | its sources, the bench at 8.0 ns (`--only lock,design,bench`), the flow through global placement with the floorplan and scan checks, and `signoff run --early` on that placement |
+| 3.0 | its sources, the bench (`--only lock,design,bench`), the flow through global placement with the floorplan and scan checks of the compact outline, and `signoff run --early` on that placement |
+
+The flow stages pin eight threads, so the flows take turns beside the mutant
+runs (`-j 4` for 1.0, `-j 3` for 1.1), and a flow step's time includes its
+wait for its turn. Each lane's steps and wall time are printed when all lanes
+have ended, then the count over every step and the whole wall time. A step
+left without its input by an earlier failure, and a lane that stops early,
+count as failed. `.ci/run` installs what it needs and calls it.
 
 ## Make targets
 
@@ -224,12 +287,14 @@ the 20 minutes that CI aims at. The grade's steps took 7 min of it.
 | `floorplan`, `scan`, `pdn`, `place`, `repair` | our own stages, each reading the previous database |
 | `stitch`, `cts`, `post-cts`, `grt`, `route` | scan chains, clock trees, routing |
 | `eco`, `final`, `gds` | post-route ECO, final database with fill, GDS |
-| `views` | hand-off views of 1.1 in `build/counter_clear/views` (`RELEASE=1.0`: 1.0's in `build/views`) and their checks (`check-models`, `check-sdc`, `check-lef`, `check-liberty`, `check-access`) |
+| `views` | hand-off views of 1.1 in `build/counter_clear/views` (`RELEASE=1.0`: 1.0's in `build/views`, `2.0` and `3.0` in `build/grade125/views` and `build/compact/views`) and their checks (`check-models`, `check-sdc`, `check-lef`, `check-liberty`, `check-access`) |
 | `eco-sources`, `eco-synth`, `eco-patch`, `eco-repair`, `eco-final`, `eco-gds` | release 1.1: patched sources, reference netlist, the ECO on 1.0's database, repair against extracted wiring, fill and GDS in `build/counter_clear` |
 | `eco-mutants`, `eco-proof` | mutants of the 1.1 lines against the patched bench, and the equivalence proof of a listed mutant |
 | `grade-sources`, `grade-synth`, `grade-floorplan` to `grade-final`, `grade` | release 2.0: the 1.1 copy with the grade's patches, and each flow stage of the grade into `build/grade125` |
 | `grade-signoff`, `grade-paths`, `grade-ci-flow`, `grade-early` | the grade's sign-off and project scripts alone, its path classes on the placed database, and its placement checks |
-| `signoff` | sign-off of the three configurations side by side (`make -j2 signoff` builds 1.0 and 2.0 together), then `scan-sim`, `check-clocks`, `check-targets` and their `eco-` and `grade-` forms; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `compact-sources`, `compact-synth`, `compact-floorplan` to `compact-final`, `compact` | release 3.0: the 1.1 copy, its synthesis and each flow stage in the compact outline into `build/compact`, with the settings of `compact/settings.mk`; `COMPACT_TRIAL=<name>` runs the stages after synthesis in a trial folder of its own |
+| `compact-signoff`, `compact-paths`, `compact-demand`, `compact-ci-flow`, `compact-early`, `compact-power-sources` | the derivative's sign-off and project scripts alone, its path classes at placement and global routing, the routing demand and first-pass congestion by region (`DEMAND_ODB` names another database), its placement checks, and its feed points |
+| `signoff` | sign-off of the four configurations side by side, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-`, `grade-` and `compact-` forms, and the compact floorplan check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
 | `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
 | `check-floorplan`, `early` | floorplan and scan targets, early sign-off |
