@@ -70,3 +70,12 @@ that signed them off reused those builds. The final databases::
     release 1.1  final.odb  f822fb0e81f51a64dab7f91f46f52afdf04437265feef351a847f2c1c557c44a
     release 2.0  final.odb  b61e8afa9338c69a6d422e0a6b4c0d3635a4b0ef5b395e8ede14e4323b2eabd8
     release 3.0  final.odb  27e190bcb7eb690bd3ee60579eff358b9efeb00effedb21cbeccb336c4312588
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 67b8f06 with an empty HOME, on a
+machine running nothing else, passed all 18 steps of its four lanes in
+506 s (8 min 26 s), against 22 min 40 s for 13 steps in r17 on a loaded
+machine. The flows through placement took 359 s (1.0), 129 s (2.0) and
+255 s (3.0, with its synthesis), one at a time beside the mutant runs.

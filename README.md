@@ -277,7 +277,9 @@ runs (`-j 4` for 1.0, `-j 3` for 1.1), and a flow step's time includes its
 wait for its turn. Each lane's steps and wall time are printed when all lanes
 have ended, then the count over every step and the whole wall time. A step
 left without its input by an earlier failure, and a lane that stops early,
-count as failed. `.ci/run` installs what it needs and calls it.
+count as failed. `.ci/run` installs what it needs and calls it. In a fresh
+clone of commit 67b8f06 with an empty HOME, on a machine running nothing
+else, it passed all 18 steps in 8 min 26 s.
 
 ## Make targets
 
