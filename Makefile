@@ -408,6 +408,122 @@ compact-demand: $(DEMAND_ODB)
 	python3 $(COMPACT)/congestion_regions.py $(COMPACT_REPORTS)/$(DEMAND_NAME)_congestion.rpt \
 	  $(COMPACT_REPORTS)/$(DEMAND_NAME)_outline.txt | tee $(COMPACT_REPORTS)/$(DEMAND_NAME)_congestion_regions.txt
 
+# RELEASE 4.0: LOW POWER
+# Release 3.0 at lower power. Its sources, in build/lp/src, are 3.0's copy with the patches of lp/ on top, and they
+# are synthesized again with release 1.0's settings. Everything after synthesis is 3.0's: the constraints in
+# compact/constraints, the grade's stage scripts and 3.0's settings (lp/settings.mk). LP_TRIAL=<name> runs the stages
+# after synthesis in a folder of its own, as COMPACT_TRIAL does.
+LP := lp
+LP_DIR := build/$(LP)
+LP_SRC := $(LP_DIR)/src
+LP_SYNTH := $(LP_DIR)/results
+LP_TRIAL ?=
+LP_RUN := $(if $(LP_TRIAL),$(LP_DIR)/trial_$(LP_TRIAL),$(LP_DIR))
+LP_RESULTS := $(LP_RUN)/results
+LP_REPORTS := $(LP_RUN)/reports
+LP_LOGS := $(LP_RUN)/logs
+LP_STAMPS := $(LP_RUN)/stamps
+LP_PATCHES := $(sort $(wildcard $(LP)/*.patch))
+LP_SDC := $(COMPACT_SDC)
+LP_ENV := RESULTS_DIR=$(CURDIR)/$(LP_RESULTS) REPORTS_DIR=$(CURDIR)/$(LP_REPORTS) \
+  SDC_FILE=$(COMPACT)/constraints/flow.sdc
+LP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LP)/config.mk \
+  NUM_CORES=8 WORK_HOME=$(CURDIR)/$(LP_DIR) RESULTS_DIR=$(CURDIR)/$(LP_SYNTH) \
+  REPORTS_DIR=$(CURDIR)/$(LP_DIR)/reports LOG_DIR=$(CURDIR)/$(LP_DIR)/logs \
+  OBJECTS_DIR=$(CURDIR)/$(LP_DIR)/objects SDC_FILE=$(CURDIR)/$(COMPACT)/constraints/flow.sdc
+include $(LP)/settings.mk
+
+$(LP_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D) $(LP_LOGS) $(LP_REPORTS)
+	@sha256sum $($*_inputs) > $@.new
+	@$(if $($*_settings),echo '$($*_settings)' >> $@.new)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+lp-sources_inputs := $(compact-sources_inputs) $(LP_PATCHES)
+lp-synth_inputs := $(lp-sources_inputs) $(LP_SDC) flow/config.mk $(LP)/config.mk
+$(STAMPS)/lp-synth.sha256: | $(LP_DIR)/design.json
+
+.PHONY: lp-sources lp-synth lp
+lp-sources: $(LP_DIR)/design.json
+$(LP_DIR)/design.json: $(STAMPS)/lp-sources.sha256 | $(COMPACT_DIR)/design.json
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_DIR) $(LP_SYNTH) $(LP_DIR)/reports $(LP_DIR)/logs
+	cp -r $(COMPACT_SRC) $(LP_SRC)
+	for patch in $(LP_PATCHES); do patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch; done
+	python3 $(COMPACT)/design_json.py $(LP_SRC) $@ $(LP)/config.mk
+
+lp-synth: $(LP_SYNTH)/1_synth.odb
+$(LP_SYNTH)/1_synth.odb: $(STAMPS)/lp-synth.sha256
+	$(LP_ORFS) clean_synth
+	VERILOG_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(LP_DIR)/design.json | sed 's|\([^ ]*\)|$(CURDIR)/\1|g')" $(LP_ORFS) synth
+	cp $(LP_SYNTH)/1_2_yosys.v $(LP_SYNTH)/1_synth.v
+
+ifneq ($(LP_TRIAL),)
+$(LP_RESULTS)/1_synth.odb: $(LP_SYNTH)/1_synth.odb
+	mkdir -p $(@D)
+	cp $< $@
+endif
+
+# Each stage runs the grade's script, and global routing runs it with more rip-up iterations (lp/global_route.tcl)
+$(foreach stage,$(GRADE_STAGES),$(eval LP_SCRIPT_$(word 1,$(subst :, ,$(stage))) = \
+  $$(GRADE_SCRIPT_$(word 1,$(subst :, ,$(stage))))))
+LP_SCRIPT_grt := $(LP)/global_route.tcl $(GRADE_SCRIPT_grt)
+
+$(call derived_stages,LP,lp,$(LP_STAMPS))
+
+lp: $(LP_RESULTS)/final.gds
+
+# The grid is 3.0's, so the feed points equal 3.0's. They are written from the grid stage's database.
+.PHONY: lp-power-sources
+lp-power-sources: $(LP_RESULTS)/4_pdn.odb
+	POWER_ODB=$< POWER_TOML=signoff/tupelo_mip_lp.toml $(OPENROAD) flow/power_sources.tcl 2>&1 \
+	  | tee $(LP_LOGS)/power_sources.log
+
+# POWER CHECKS OF 4.0
+# The workload's power on a globally routed database (ESTIMATE_ODB, ESTIMATE_NAME), the breakdown of a sign-off
+# run's power (BREAKDOWN_RUN, its netlist BREAKDOWN_NETLIST), the proofs that no result depends on a skipped word,
+# the comparison of 3.0's and 4.0's ports and macro accesses on every test, and that comparison on broken copies.
+ESTIMATE_ODB ?= $(LP_RESULTS)/6_4_grt.odb
+ESTIMATE_NAME ?= grt
+BREAKDOWN_RUN ?= build/signoff/tupelo_mip_lp
+BREAKDOWN_NETLIST ?= $(LP_RESULTS)/final.v
+.PHONY: lp-estimate lp-breakdown lp-proof lp-compare lp-faults
+lp-estimate: $(ESTIMATE_ODB)
+	ESTIMATE_ODB=$< ESTIMATE_OUT=$(LP_RUN)/estimate_$(ESTIMATE_NAME) ESTIMATE_SDC=$(COMPACT)/constraints/func.sdc \
+	  lp/power_estimate.sh 2>&1 | tee $(LP_REPORTS)/estimate_$(ESTIMATE_NAME).txt
+	python3 lp/power_breakdown.py $(LP_RUN)/estimate_$(ESTIMATE_NAME) $(LP_RUN)/estimate_$(ESTIMATE_NAME)/netlist.v \
+	  | tee $(LP_REPORTS)/estimate_$(ESTIMATE_NAME)_breakdown.txt
+
+lp-breakdown:
+	python3 lp/power_breakdown.py $(BREAKDOWN_RUN) $(BREAKDOWN_NETLIST)
+
+lp-proof: $(LP_DIR)/design.json
+	SOURCE=$(LP_SRC) PROOF_OUT=$(LP_DIR)/proof lp/proof/run.sh
+
+lp-compare: $(LP_DIR)/design.json $(COMPACT_DIR)/design.json
+	lp/compare/run.sh
+
+lp-faults: $(LP_DIR)/design.json $(COMPACT_DIR)/design.json
+	lp/compare/faults.sh
+
+# Floorplan and scan targets of 3.0's outline, early sign-off and path classes
+LP_CHECK_ENV := $(LP_ENV) $(LP_SETTINGS_floorplan) $(LP_SETTINGS_check)
+.PHONY: lp-ci-flow lp-early lp-check-floorplan lp-paths
+lp-ci-flow: $(LP_RESULTS)/5_1_global_place.odb
+	CHECK_ODB=$< $(LP_CHECK_ENV) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LP_REPORTS)/check_floorplan.txt
+
+lp-check-floorplan: $(LP_RESULTS)/final.odb
+	CHECK_ODB=$< $(LP_CHECK_ENV) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LP_REPORTS)/check_floorplan_final.txt
+
+lp-early: $(LP_RESULTS)/5_1_global_place.odb
+	signoff run signoff/tupelo_mip_lp.toml --early $< --out $(LP_RUN)/signoff_early
+
+lp-paths: $(LP_RESULTS)/5_3_place.odb $(LP_RESULTS)/6_4_grt.odb
+	PATHS_ODB=$< $(LP_ENV) $(OPENROAD) $(GRADE)/path_classes.tcl 2>&1 | tee $(LP_REPORTS)/path_classes_place.txt
+	PATHS_ODB=$(LP_RESULTS)/6_4_grt.odb PATHS_ROUTED=1 PATHS_CLOCKED=1 $(LP_ENV) $(OPENROAD) \
+	  $(GRADE)/path_classes.tcl 2>&1 | tee $(LP_REPORTS)/path_classes_grt.txt
+
 # HAND-OFF VIEWS
 # The abstract, pin order, netlist, GDS, parasitics, the timing models at the slow and fast corners and the
 # stand-alone SDC of each mode, then the checks of the models, the SDC, the abstract, the Liberty readers and the
@@ -434,8 +550,13 @@ VIEW_RESULTS := $(COMPACT_DIR)/results
 VIEWS := $(COMPACT_DIR)/views
 VIEW_LOGS := $(COMPACT_DIR)/logs
 VIEW_SDC_DIR := $(COMPACT)/constraints
+else ifeq ($(RELEASE),4.0)
+VIEW_RESULTS := $(LP_DIR)/results
+VIEWS := $(LP_DIR)/views
+VIEW_LOGS := $(LP_DIR)/logs
+VIEW_SDC_DIR := $(COMPACT)/constraints
 else
-$(error RELEASE is '$(RELEASE)', expected 1.1, 1.0, 2.0 or 3.0)
+$(error RELEASE is '$(RELEASE)', expected 1.1, 1.0, 2.0, 3.0 or 4.0)
 endif
 VIEW_SDC_DIR ?= constraints
 VIEW_ENV := RESULTS_DIR=$(CURDIR)/$(VIEW_RESULTS) VIEWS_DIR=$(VIEWS) MODE_SDC_DIR=$(VIEW_SDC_DIR)
@@ -506,25 +627,26 @@ final-image: $(RESULTS)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
 
 # SIGN-OFF
-# Release 1.0, the 1.1 ECO, the 2.0 grade and the 3.0 derivative each have a configuration, run side by side at
-# four threads each. A recording run (SIGNOFF_ARGS=--record) goes one after the other at fourteen, because each
-# writes runs/signoff.csv. The project's own checks run after the sign-off command on the four final databases, and
-# each of them runs even when an earlier one fails. make -j2 signoff builds release 1.0 beside the grade and then
-# the derivative, each flow at eight threads.
-SIGNOFF_CONFIGS := tupelo_mip counter_clear tupelo_mip_125 tupelo_mip_compact
+# Release 1.0, the 1.1 ECO, the 2.0 grade, the 3.0 derivative and its 4.0 low-power form each have a configuration.
+# The five run side by side at three threads each, within the machine's fifteen cores. A recording run
+# (SIGNOFF_ARGS=--record) goes one after the other at fourteen, because each writes runs/signoff.csv. The project's
+# own checks run after the sign-off command on the five final databases, and each of them runs even when an earlier
+# one fails. make -j2 signoff builds release 1.0 beside the grade and then the derivatives, each flow at eight threads.
+SIGNOFF_CONFIGS := tupelo_mip counter_clear tupelo_mip_125 tupelo_mip_compact tupelo_mip_lp
 PROJECT_CHECKS := scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets \
   grade-scan-sim grade-check-clocks grade-check-targets \
-  compact-scan-sim compact-check-clocks compact-check-targets compact-check-floorplan
+  compact-scan-sim compact-check-clocks compact-check-targets compact-check-floorplan \
+  lp-scan-sim lp-check-clocks lp-check-targets lp-check-floorplan
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
 signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(GRADE_RESULTS)/final.gds $(COMPACT_DIR)/results/final.gds \
-  final-image eco-image grade-image compact-image
+  $(LP_DIR)/results/final.gds final-image eco-image grade-image compact-image lp-image
 	mkdir -p build/signoff; status=0; \
 	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
 	  for config in $(SIGNOFF_CONFIGS); do $(call SIGNOFF_RUN,$$config,14) || status=1; done; \
 	else \
 	  pids=(); \
-	  for config in $(SIGNOFF_CONFIGS); do $(call SIGNOFF_RUN,$$config,4) & pids+=($$!); done; \
+	  for config in $(SIGNOFF_CONFIGS); do $(call SIGNOFF_RUN,$$config,3) & pids+=($$!); done; \
 	  for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 	fi; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 1 build/signoff/$$config.log; done; \
@@ -553,10 +675,22 @@ compact-signoff: $(COMPACT_DIR)/results/final.gds compact-image
 	done; \
 	exit $$status
 
+# Release 4.0 alone, from its sources to its sign-off and project checks
+.PHONY: lp-signoff
+lp-signoff: $(LP_DIR)/results/final.gds $(COMPACT_DIR)/results/final.odb lp-image
+	mkdir -p build/signoff; status=0; \
+	$(call SIGNOFF_RUN,tupelo_mip_lp,14) || status=1; \
+	tail -n 1 build/signoff/tupelo_mip_lp.log; \
+	for check in lp-scan-sim lp-check-clocks lp-check-targets lp-check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
 # PROJECT CHECKS
 .PHONY: scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets eco-image \
   grade-scan-sim grade-check-clocks grade-check-targets grade-image \
-  compact-scan-sim compact-check-clocks compact-check-targets compact-image
+  compact-scan-sim compact-check-clocks compact-check-targets compact-image \
+  lp-scan-sim lp-check-clocks lp-check-targets lp-image
 scan-sim: $(RESULTS)/final.odb
 	SCAN_ODB=$< tests/scan/run.sh 2>&1 | tee $(REPORTS)/check_scan.txt
 
@@ -605,6 +739,20 @@ compact-check-targets: $(COMPACT_RESULTS)/final.odb
 
 compact-image: $(COMPACT_RESULTS)/final.odb
 	$(COMPACT_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
+
+lp-scan-sim: $(LP_RESULTS)/final.odb
+	SCAN_ODB=$< SCAN_CHAINS=$(LP_RESULTS)/scan_chains.txt SCAN_OUT=$(LP_RUN)/checks/scan tests/scan/run.sh 2>&1 \
+	  | tee $(LP_REPORTS)/check_scan.txt
+
+lp-check-clocks: $(LP_RESULTS)/final.odb
+	CHECK_ODB=$< CHECK_SPEF=$(LP_RESULTS)/final.spef MODE_SDC_DIR=$(COMPACT)/constraints $(LP_SETTINGS_clocks) \
+	  $(OPENROAD) flow/check_clocks.tcl 2>&1 | tee $(LP_REPORTS)/check_clocks.txt
+
+lp-check-targets: $(LP_RESULTS)/final.odb
+	CHECK_ODB=$< $(OPENROAD) tests/targets/check_targets.tcl 2>&1 | tee $(LP_REPORTS)/check_targets.txt
+
+lp-image: $(LP_RESULTS)/final.odb
+	$(LP_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/final_image.tcl 2>&1 | tail -n 3
 
 # The 1.1 layout with the cells of the change picked out
 eco-image: $(ECO_RESULTS)/final.odb

@@ -418,3 +418,116 @@ targets held.
      - The reason for centring is stated, and the integration notes give the
        new positions.
      - The integration notes, Release 3.0.
+
+Release 4.0
+-----------
+
+The plan of the low-power release (the specification, Release 4.0) was
+reviewed from the requirements, the plan, the breakdown of run r22, the RTL
+patch and the Liberty, by a reviewer who had no part in it. The reviewer
+applied the patch to a copy of 3.0's sources, ran the testbench, the proofs,
+the four-state check and sign-off's bench, coverage and mutants on it, and
+compared the port traces and macro reads of 3.0 and 4.0 on every test. Every
+output port matched 3.0's at every core edge, every port-A read of 4.0 was
+one of 3.0's (97,502 against 147,568 on the workload), and the read count
+(5.286 a sample), the port-A figure (21.65 mW) and the register estimates
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - Icarus could not parse the new check in ``footprint_addr``, which
+       indexed a function call's result, so the four-state check, and the
+       sign-off fault that runs it, stopped with "the bench did not build".
+     - high
+     - The footprint's banks are assigned to signals of their own and the
+       check indexes those. ``XCHECK_DESIGN`` lets the four-state check run
+       on 4.0's sources.
+     - ``tests/xcheck/run.sh`` on 4.0's sources passes (870 domain-cycles,
+       none with an unknown control output). Sign-off's faults check.
+   * - P2
+     - The two proofs cover local facts only. Four one-line breaks (a coarse
+       capture gate enabled a stage early in the gather and in the filter,
+       a bank's capture gate on the read stage's enable, the macros swapped
+       in the read-enable mux) pass both proofs and fail the bench.
+     - medium
+     - The plan says which claim each check covers. ``lp/compare/run.sh``
+       compares 3.0 and 4.0 end to end, and ``lp/compare/faults.sh`` shows
+       each check failing on its break.
+     - ``lp/compare/run.sh`` and ``lp/compare/faults.sh``, run r23.
+   * - P3
+     - With the read enable equal to the memory enable, the power run would
+       credit 7.6 mW, not about 6 mW. 3.0's port A is weighed 0.53 mW below
+       its Liberty energy and 4.0's exactly, so port A is not compared like
+       for like.
+     - medium
+     - Both figures and the direction of the difference are in the plan.
+     - The specification, Release 4.0. Port A in 4.0's power run, r23.
+   * - P4
+     - Six figures of the breakdown were quoted wrongly or loosely: 98%
+       gated (95.3%), 0.9 mW on free clocks (1.02), 4.4 mW of taps (4.48),
+       "root-level" buffers, the combinational parts without the port
+       buffers, and "pins" for 1.66 mW that includes port-B clock energy.
+     - low
+     - Corrected from the script's output.
+     - The specification, Release 4.0, and run r22.
+   * - P5
+     - Nothing held the outline, pins and pin order to 3.0's, so a moved pin
+       would still have signed off.
+     - medium
+     - 4.0's sign-off configuration freezes ports, pins, pin order and
+       outline against 3.0's routed database.
+     - Sign-off's frozen check, r24. The abstract and pin-order file are
+       compared with 3.0's in ``make views RELEASE=4.0``.
+   * - P6
+     - The timing of the new gate enables, from the footprint registers to
+       gates in the channels, was not discussed.
+     - low
+     - The plan names the path class and its expected slack.
+     - Path classes at placement and global routing and sign-off's setup
+       check, r23 and r24.
+   * - P7
+     - Mutants and coverage were not mentioned. The general draw is at its
+       bar (26 of 30), and a mutant in a new enable changes no output.
+     - low
+     - The plan states the bars. Sign-off's draw on 4.0's sources gives 26
+       of 30 and 19 of 20, as on 3.0.
+     - Sign-off's mutants check, r23 and r24.
+   * - P8
+     - The estimate left out the drive buffers and taps that the tree
+       script gives each new gate.
+     - low
+     - The plan estimates them and the offsetting taps behind closed gates.
+     - The clock network's rows of 4.0's breakdown, r24.
+   * - P9
+     - The third fallback, less macro clock lead for fewer hold cells, can
+       save at most 0.35 mW and eats into read-capture slack.
+     - low
+     - Dropped, with its bound stated.
+     - The specification, Release 4.0.
+   * - P10
+     - The plan said five units change. The patch changes six and the top
+       level's wiring.
+     - low
+     - Corrected.
+     - The specification, Release 4.0.
+   * - P11
+     - The sampler section still says every request reads all eight
+       macros, and the integration notes lacked the port-B caveat.
+     - low
+     - The 4.0 section states the new read rule and that 4.0's reads are a
+       subset of 3.0's. The integration notes for 4.0 give the caveat.
+     - ``lp/compare/run.sh``. The integration notes, Release 4.0.
+   * - P12
+     - Verilator warned of several drivers on ``texel_bank.rd_data``, whose
+       per-macro slices were written from differently gated blocks.
+     - low
+     - Each macro's address and capture registers are signals of their own.
+     - Verilator lint of 4.0's sources gives no MULTIDRIVEN warning.

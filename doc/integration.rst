@@ -729,6 +729,45 @@ database within 0.22 ps at both corners, the stand-alone SDCs with the
 sign-off SDCs within 1.78 ps, and the access test routed 407 of 407 nets with
 375 and 390 supply vias.
 
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0 at lower power (the specification, Release 4.0).
+The sampler reads a macro only where a footprint texel of a weighted level
+lies in it, and holds the coarse operands where the level fraction is zero.
+Every port behaves as in 3.0 at every core edge. The outline, the pins, the
+pin order, the supply straps and the macro arrangement are 3.0's, and the
+block is implemented again from synthesis.
+
+What the chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must take the netlist, the SPEF, the timing models, the GDS and the
+stand-alone SDCs of 4.0 in place of 3.0's (``make views RELEASE=4.0``, into
+``build/lp/views``). The cells, the scan chains' order and the clock tree are
+new, so the ATPG patterns must be generated from the 4.0 netlist. The chip's
+power budget for the block falls to the figure below.
+
+What the chip need not change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* the abstract and the pin-order file, which equal 3.0's
+* the floorplan's outline for the block, the feed points and the chip grid
+* the clocks, their relation and every port budget
+* the eight macros and the memory test
+* the register map and the driver of 1.1
+
+Power figures
+~~~~~~~~~~~~~
+
+Sign-off's power check weighs each macro access by the product of its
+enables' duties as if they were independent. Port A of 4.0 has its read
+enable tied high, so its reads are weighed exactly. Port B keeps the enables
+of every earlier release, and its writes are weighed at about 62% of their
+true rate, so the Liberty energy of the writes is about 9 mW above the
+sign-off figure in 4.0 as in 3.0 (runs r22 and r24). A chip budget should
+allow for it.
+
 Not checked
 -----------
 

@@ -1327,3 +1327,178 @@ floorplan (attempt A) became the release's floorplan. Had a later stage
 missed, the next attempts would have been, in order, a grid offset that keeps
 the TopMetal1 straps off the mouth lines, and a band raised by narrowing the
 back gap to the keep-outs' minimum, each judged again at global routing.
+
+Release 4.0: low power
+----------------------
+
+Release 4.0 is release 3.0 at no more than 88.0 mW on the sustained workload
+at the typical corner, against 3.0's 93.04 mW (run r21). Every other figure
+of 3.0 holds: the clocks, the scan shift, the uncertainties, derates and port
+delays, the layers, the IR limit, scan in eight chains, clock gating, latency,
+throughput and the tile rate, and the project's clock targets. The outline,
+pins, pin order and supply straps are 3.0's, so the abstract and the pin-order
+file must come out unchanged. The testbench and the workload are locked.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown is taken from sign-off's own power run on 3.0's final database
+(run r22, ``lp/power_breakdown.py``), which repeats r21's figures exactly.
+
+=====================================  ========  ==============================================
+group                                  mW        content
+=====================================  ========  ==============================================
+macros                                 48.38     port A 32.04, port-B writes 14.68, other 1.66
+sequential                             20.20     4,589 scan flops and a lockup latch
+clock                                  11.33     1,520 buffers and 183 clock gates
+combinational                          13.13     logic 8.74, repair 3.31, hold 0.82, ports 0.26
+total                                  93.04     internal 76.92, switching 16.10
+=====================================  ========  ==============================================
+
+Port A is the largest single item. A read costs 36.01 pJ at the typical
+corner, and every sample reads one word from each of the eight macros, so
+port A draws ``8 x 36.01 pJ x 115 MHz x 0.967 = 32.04`` mW. The factor 0.967
+is the power run's weight of a read, the product of the memory and read
+enables' duties (0.984 each, since both are the same signal in 3.0).
+
+Many of those words are never used. The model, run over the workload's
+requests, gives these shares of samples:
+
+* 47.6% have a level fraction of zero, so the blend gives the coarse level no
+  weight. Most are magnified raster requests clamped to level 0 (76% of all
+  samples are at level 0).
+* At a clamped edge the two texels of an axis are the same texel, and the
+  gather duplicates one bank's word. Counted over all samples, this happens on
+  the x axis for 12.7% of fine and 18.6% of coarse footprints, and on the y
+  axis for 12.9% and 19.2%.
+  The bank of the other parity is then read for nothing.
+
+Reading only the words that reach the result takes a sample from 8 reads to
+5.29 on the workload.
+
+The other groups leave less room. Of 4,590 registers, 4,373 already sit
+behind 183 clock gates, and the 217 on a free clock draw 1.0 mW in all. The filter's logic draws
+5.12 mW, and its coarse half works on words that a zero fraction discards.
+The clock network spends 4.5 mW in the trunk taps that drive the leaves and
+3.3 mW in the tree builder's 124 buffers of size 16 between the roots and the
+taps. The hold cells draw 0.82 mW, 0.35
+of it in the 406 cells at macro inputs. Port B's writes (14.68 mW) are the
+loader's and builder's, which the function needs (the parking of level 2 adds 32 of
+the 374 port-B accesses a bank makes per tile).
+
+Changes and estimates
+~~~~~~~~~~~~~~~~~~~~~
+
+The first attempt reads only the words that reach the result and holds the
+coarse operands still where they carry no weight.
+
+=================================================================  ==========
+change                                                             estimate
+=================================================================  ==========
+a macro is read only where a footprint texel of a weighted level     -10.4 mW
+lies in it (5.29 reads a sample, read enable tied high)
+coarse coordinates, sideband, operands and lerp registers hold       -2.0 mW
+at a zero fraction, and the coarse lerps' logic stops toggling
+capture and address registers of an unread macro hold               -0.7 mW
+hold cells and repair buffers on the held paths                      -0.3 mW
+15 more clock gates and their enable terms                           +0.1 mW
+total                                                                -13.3 mW
+=================================================================  ==========
+
+The port-A figure follows from the Liberty energies. Each macro's memory
+enable is then high on ``0.984 x 5.29 / 8 = 0.651`` of the cycles, and with
+the read enable tied high port A draws
+``8 x 115 MHz x (0.651 x 36.01 + 0.349 x 0.32) pJ = 21.67`` mW. Had the read
+enable stayed equal to the memory enable, the power run would weigh each read
+by ``0.651^2`` and give port A 14.1 mW, crediting 7.6 mW that no macro saves.
+Port A only reads, and the macro starts an access only where its memory enable
+and a read or write enable are high, so tying the read enable high changes no
+access. In 3.0 the two enables are separate nets with a duty of 0.984 each, so
+the power run weighs 3.0's reads at 0.967 and its port-A figure is 0.53 mW
+below the Liberty energy of the reads. 4.0's port A is weighed exactly, so the
+measured saving on port A comes out about 0.5 mW smaller than the true one. The register estimates take
+the held registers' share of r22's figures at the share of cycles they hold
+(47.6% for the coarse fields, 34% for an unread macro's registers).
+
+The 15 new gates each get a drive buffer and taps of their own from the tree
+script, about 0.1 mW more, while the taps behind a closed gate stop switching,
+so the clock network's net change is expected within 0.2 mW either way. The
+estimate puts 4.0 at about 80 mW. Should the first attempt miss 88 mW, the
+second is a clock tree with fewer and smaller buffers between the roots and
+the taps, whose 124 buffers of size 16 draw 3.3 mW. Trading macro clock lead
+for hold cells is not an attempt. The hold cells at macro inputs draw only
+0.35 mW, and the lead can fall by 0.1 to 0.2 ns at most before it reaches the
+clock target's 0.3 ns floor.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Release 4.0 is a new implementation from synthesis. The change is in the RTL
+of six units and the top level's wiring, and no tool computes such a patch for
+a routed database. Its
+sources are 3.0's with ``lp/power.patch``, and its stages run the released
+scripts with 3.0's settings, so floorplan, pins and grid are 3.0's. The patch
+changes these units:
+
+===================  ==============================================================
+unit                 change
+===================  ==============================================================
+``footprint_addr``   read enable per bank and macro from the footprint's banks and
+                     the fraction, coarse coordinates and sideband behind their own
+                     gates
+``texel_bank``       address and capture registers behind a gate per macro
+``texel_sram``       port A's read enable tied high
+``gather``           coarse sideband and operands behind their own gates
+``bilinear_filter``  coarse lerp registers behind their own gates
+``level_blend``      assertion that a zero fraction gives the fine value
+===================  ==============================================================
+
+Every new gate is a ``clock_gate`` with ``scan_en`` as its test enable, and
+scan keeps its eight chains.
+
+Two settings differ from 3.0's, and neither touches the abstract. The soft
+keep-out at each channel mouth is 80 um long in place of 40 um, and global
+routing keeps a Metal3 reserve of 0.2 in place of 0.3 (``lp/settings.mk`` and
+``lp/global_route.tcl``). With 3.0's figures the placement packed the band
+below the left macro column, and global routing kept an overflow of one to
+three tracks there (run r23). Every port keeps its cycle behaviour, and the
+locked testbench gives 1.1's figures (100% sample rate, no stall, latency 12,
+18,738 cycles).
+
+This replaces, for 4.0, the rule of the sampler pipeline that every request
+reads one word from each of the eight macros. A word is skipped only where no
+result depends on it. A bank's macro is read when some texel of the footprint
+at that macro's level lies in the bank and that level has weight, which the
+fine level always has. The gather selects only the banks of the footprint,
+and a zero fraction makes the blend return the fine value whatever the coarse
+value is. Assertions in ``footprint_addr`` and ``level_blend`` check both in
+the Verilator simulations of the RTL, and ``lp/proof/run.sh`` proves both with
+Yosys for every input and register state. These are local facts. That the
+macro select, the per-macro capture registers and each held register's gate
+line up is shown end to end by ``lp/compare/run.sh``. It runs every test of
+the locked testbench on 3.0's and 4.0's sources and requires identical output
+ports at every core edge, an identical port B, and 4.0's port-A reads to be a
+subset of 3.0's at the same edge, macro and address. Because every read of
+4.0 is one that 3.0 makes, no new collision between port A and port B can
+arise. ``lp/compare/faults.sh`` breaks the design in seven places, one at a
+time, and each break fails the proofs or the comparison. Six of the breaks
+also fail the testbench. The seventh reads the coarse macro at a zero
+fraction, which changes no result, and only the subset check catches it.
+
+The new gate enables are timed paths from the footprint registers to the
+gates in the four channels. The nearest existing path, from
+``u_footprint.coord_level[0]`` to bank 3's address register, had +2.285 ns
+at 3.0's sign-off. A channel's gate is clocked about 0.49 ns ahead of its
+registers, so we expect about +1.9 ns and report this class at placement and
+global routing. The clock targets (spread, aclk offset and macro lead) hold
+for the new gated groups and are checked as in 3.0. The mutant and coverage
+bars hold on 4.0's sources. A mutant that only opens a new gate changes no
+output, so it counts as caught only where sign-off proves it harmless or sets
+it aside as a read that no output uses.
+
+The power check weighs every enable as independent of the others. Port B
+keeps 3.0's enables, so its writes are weighed at
+``0.638 x 0.611 x 0.973 = 0.379`` of the cycles where 0.611 of the cycles
+write. The Liberty energy of those writes at their true rate is about 9 mW
+above the figure, in every release alike, so 3.0 and 4.0 compare like for
+like but the sign-off figure is below the macros' true draw.

@@ -228,6 +228,29 @@ that the stage was not reached, so the figure does not exist yet.
      - 637,647 (3.0); SIGNOFF PASS on all four, every project script and the
        views of 3.0 pass
 
+   * - r22
+     - 5ea3e73
+     - release 3.0's power and IR checks again, and the power breakdown
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 93.039 mW exactly as r21; macros 48.38, sequential 20.20, clock
+       11.33, combinational 13.13
+
+   * - r23
+     - 5ea3e73 + 4.0 set-up
+     - release 4.0 first attempt through global routing, six floorplan and
+       routing settings
+     - +0.009 (flow constraints, after repair)
+     - 0
+     - +0.120 / +0.100 (flow margin)
+     - 99, 93, 8, 1, 44, then 0 with the mouth at 80 um and Metal3 at 0.2
+     - --
+     - 30,771 logic cells; 80.14 mW estimated at global routing (3.0:
+       94.01 on the same script)
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole

@@ -67,3 +67,20 @@ tupelo_mip_compact,setup_slack_ns,0.483396
 tupelo_mip_compact,synth_cells,39446
 tupelo_mip_compact,timed_endpoints,28510
 tupelo_mip_compact,wire_length_um,2.26031e+06
+tupelo_mip_lp,bench_cycles,18738
+tupelo_mip_lp,bench_load_stall_cycles,0
+tupelo_mip_lp,bench_max_latency_cycles,12
+tupelo_mip_lp,bench_sample_rate_pct,100
+tupelo_mip_lp,bench_stall_cycles,0
+tupelo_mip_lp,cell_area_um2,641096
+tupelo_mip_lp,core_area_um2,2.91521e+06
+tupelo_mip_lp,die_area_um2,2.98975e+06
+tupelo_mip_lp,excepted_endpoints,0
+tupelo_mip_lp,exceptions,4
+tupelo_mip_lp,hold_slack_ns,0.073969
+tupelo_mip_lp,period_ns,8.695
+tupelo_mip_lp,power_mw,79.3567
+tupelo_mip_lp,setup_slack_ns,0.109936
+tupelo_mip_lp,synth_cells,39576
+tupelo_mip_lp,timed_endpoints,28658
+tupelo_mip_lp,wire_length_um,2.28918e+06

@@ -49,7 +49,7 @@ lane() {
 }
 
 # SHARED SOURCES
-# The lanes of 1.1, 2.0 and 3.0 read release 1.1's copy of the sources, so it is made once, before they start.
+# Every lane but 1.0's reads release 1.1's copy of the sources, so it is made once, before they start.
 # Every make that reaches that copy rewrites its stamp, and two lanes doing so at once would race on the file, so
 # their make calls name the copy old (-o) and leave it alone.
 tally=build/ci/shared.steps
@@ -60,8 +60,9 @@ old_eco_sources=(-o build/counter_clear/design.json)
 
 # THREADS
 # The flow stages pin eight threads, so the flow steps take the flow lock in turn and one flow runs at a time, beside
-# the function runs with mutants of 1.0 (-j 4) and 1.1 (-j 3): 15 threads. The benches of 2.0 and 3.0 (-j 3) end
-# while the first flow is still in synthesis, which runs on one thread.
+# the function runs with mutants of 1.0 (-j 4) and 1.1 (-j 3): 15 threads. The benches of 2.0, 3.0 and 4.0 (-j 3)
+# end while the first flow is still in synthesis, which runs on one thread. Those of 3.0 and 4.0 share a lane and
+# run one after the other, so at most two benches run at once.
 flow_lock=build/ci/flow.lock
 
 # RELEASE 1.0
@@ -96,24 +97,46 @@ release_2_0() {
   step signoff_grade_early make "${old_eco_sources[@]}" grade-early
 }
 
-# RELEASE 3.0
-release_3_0() {
+# RELEASES 3.0 AND 4.0
+# 4.0's sources are 3.0's copy with its own patches. Both benches run before either flow, and a failure of one
+# release's bench or flow leaves the other release's steps to run.
+release_3_0_and_4_0() {
   blocked=$eco_blocked
   step compact_sources make "${old_eco_sources[@]}" compact-sources
   block_on_failure compact_sources
+  local compact_blocked=$blocked
+  step lp_sources make "${old_eco_sources[@]}" lp-sources
+  block_on_failure lp_sources
+  local lp_blocked=$blocked
+
+  blocked=$compact_blocked
   step signoff_compact_function signoff run signoff/tupelo_mip_compact.toml --only lock,design,bench -j 3 \
     --out build/signoff_compact_function
+  blocked=$lp_blocked
+  step signoff_lp_function signoff run signoff/tupelo_mip_lp.toml --only lock,design,bench -j 3 \
+    --out build/signoff_lp_function
+  step lp_four_state env XCHECK_DESIGN=build/lp/design.json XCHECK_OUT=build/lp/xcheck tests/xcheck/run.sh
+  step lp_proof make "${old_eco_sources[@]}" lp-proof
+  step lp_compare make "${old_eco_sources[@]}" lp-compare
+
+  blocked=$compact_blocked
   step compact_flow flock --verbose "$flow_lock" make "${old_eco_sources[@]}" compact-place
   block_on_failure compact_flow
   step compact_floorplan_targets make "${old_eco_sources[@]}" compact-ci-flow
   step signoff_compact_early make "${old_eco_sources[@]}" compact-early
+
+  blocked=$lp_blocked
+  step lp_flow flock --verbose "$flow_lock" make "${old_eco_sources[@]}" lp-place
+  block_on_failure lp_flow
+  step lp_floorplan_targets make "${old_eco_sources[@]}" lp-ci-flow
+  step signoff_lp_early make "${old_eco_sources[@]}" lp-early
 }
 
 # LANES
 lane 1.0 release_1_0
 lane 1.1 release_1_1
 lane 2.0 release_2_0
-lane 3.0 release_3_0
+lane 3.0+4.0 release_3_0_and_4_0
 
 # RESULTS
 stopped=0
@@ -131,8 +154,9 @@ done
 echo
 
 grep -h "^SIGNOFF\|^figures" build/ci/signoff_function.log build/ci/signoff_cc_function.log \
-  build/ci/signoff_grade_function.log build/ci/signoff_compact_function.log build/ci/signoff_early.log \
-  build/ci/signoff_grade_early.log build/ci/signoff_compact_early.log 2>/dev/null
+  build/ci/signoff_grade_function.log build/ci/signoff_compact_function.log build/ci/signoff_lp_function.log \
+  build/ci/signoff_early.log build/ci/signoff_grade_early.log build/ci/signoff_compact_early.log \
+  build/ci/signoff_lp_early.log 2>/dev/null
 passed=$(cat build/ci/*.steps | grep -c PASS)
 failed=$(($(cat build/ci/*.steps | grep -c FAIL) + stopped))
 echo "$passed passed, $failed failed, $SECONDS s in all"

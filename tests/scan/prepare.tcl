@@ -175,22 +175,8 @@ if {[llength $clashes]} {
   fail "[llength $clashes] nets have the name of an instance, first [lindex $clashes 0]"
 }
 
-# Cells without signal pins (fill, decap, taps) are left out, because they have no simulation model.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signal 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        set signal 1
-      }
-    }
-    if {!$signal} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $out_dir/netlist.v
+source tests/simulation_netlist.tcl
+write_simulation_netlist $out_dir/netlist.v
 
 # PROBES
 proc verilog_name {name} {
