@@ -757,6 +757,32 @@ What the chip need not change
 * the eight macros and the memory test
 * the register map and the driver of 1.1
 
+Clocks and views of 4.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of 4.0 is built anew by 3.0's scripts and settings. Its insertion,
+measured as for 3.0, is below. The macro branch leads the ``core_clk``
+registers by 0.31 to 0.38 ns at the slow corner.
+
+==========  ======  =====================================
+clock       corner  4.0, mean (first, last)
+==========  ======  =====================================
+core_clk    slow    2.423 ns (2.305, 2.511)
+aclk        slow    2.252 ns (2.246, 2.257)
+core_clk    fast    1.027 ns (0.972, 1.080)
+aclk        fast    0.950 ns (0.946, 0.953)
+==========  ======  =====================================
+
+The stand-alone SDCs of 4.0 count the port budgets from
+``u_filter.fine_row[15]$_DFF_PN0_/CLK`` for ``core_clk`` and
+``u_regs.axi_rdata[18]$_DFFE_PN0P_/CLK`` for ``aclk``, within 1.27 ps of the
+mean register arrival at every corner. ``make views RELEASE=4.0`` passed all
+five checks in run r24. The models agree with the final database within
+0.23 ps, the stand-alone SDCs with the sign-off SDCs within 1.33 ps, and the
+access test routed 407 of 407 nets. With the assumed chip grid, the static IR
+drop at the 375 ``VDD`` and 390 ``VSS`` feed points is 0.13% on the worst rail
+at 79.4 mW.
+
 Power figures
 ~~~~~~~~~~~~~
 

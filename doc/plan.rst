@@ -1502,3 +1502,22 @@ keeps 3.0's enables, so its writes are weighed at
 write. The Liberty energy of those writes at their true rate is about 9 mW
 above the figure, in every release alike, so 3.0 and 4.0 compare like for
 like but the sign-off figure is below the macros' true draw.
+
+Result
+~~~~~~
+
+The first attempt met the goal, so the second was not run. At global routing
+the workload's estimate gave 80.14 mW against 94.01 mW for 3.0 on the same
+script (run r23), and sign-off measured 79.36 mW (run r24):
+
+=====================  ==========  ==========  ==========  ==========
+mW                     3.0         4.0         measured    estimate
+=====================  ==========  ==========  ==========  ==========
+macros                 48.38       37.92       -10.46      -10.4
+other groups           44.66       41.43       -3.23       -2.9
+total                  93.04       79.36       -13.68      -13.3
+=====================  ==========  ==========  ==========  ==========
+
+The cost is setup margin and macro lead. Setup closes at +0.110 ns (3.0:
++0.483 ns) and the macro lead is 0.309 ns at its least against the floor of
+0.3 ns.

@@ -700,3 +700,44 @@ RTL against the derivative's netlist   passes, 265 of 16,481 compare   r21
 =====================================  ==============================  ======
 
 No bench fault and no new surviving mutant was found.
+
+Release 4.0
+-----------
+
+Release 4.0 runs the bench of release 1.1 unchanged, on 3.0's copy of the
+sources with ``lp/power.patch``. The patch adds two checks to the RTL, which
+run in every Verilator simulation of it: ``footprint_addr`` checks that every
+texel the gather will select lies in a bank whose read is enabled, and
+``level_blend`` that a zero fraction gives the fine value.
+
+=====================================  ==============================  ======
+check                                  result                          run
+=====================================  ==============================  ======
+bench, twelve runs, RTL                every run passes, the workload  r24
+                                       figures equal 1.1's (100%,
+                                       0 stalls, latency 12, 0 load
+                                       stalls, 18,738 cycles)
+coverage                               100% of lines and branches      r24
+mutants                                26 of 30 and 19 of 20, 3.0's    r24
+                                       survivors
+gate-level runs, synthesized and       every run passes                r24
+final netlist
+RTL against 4.0's netlist              passes, 346 of 16,505 compare   r24
+                                       points on random simulation
+four-state reset check, Icarus         passes, 870 domain-cycles       r23
+proofs, Yosys (``make lp-proof``)      the read rule and the blend at  r23
+                                       a zero fraction, for every
+                                       input and register state
+3.0 against 4.0 (``make lp-compare``)  every test: output ports equal  r23
+                                       at every core edge, port B
+                                       equal, 4.0's port-A reads a
+                                       subset of 3.0's (97,502 of
+                                       147,568 on the workload)
+broken copies (``make lp-faults``)     seven breaks, each fails the    r23
+                                       comparison or a proof
+=====================================  ==============================  ======
+
+No bench fault and no new surviving mutant was found. Six of the seven
+broken copies also fail the bench. The seventh reads the coarse macro at a
+zero fraction, which changes no result, and only the subset check of the
+comparison catches it.

@@ -79,5 +79,13 @@ simulation (3.0: 265 of 16,481), among them the filter's coarse lerp
 registers. The mutant draw caught 26 of 30 and 19 of 20, with 3.0's
 survivors. The layout is ``runs/low_power.png``.
 
-Not run: ``--release`` on this build (run after the commit), the kit's
-extra DRC rules, and glitch or shift-mode power.
+After the release commit, ``signoff run signoff/tupelo_mip_lp.toml
+--release -j 14 --out build/signoff/lp_release`` passed on the same build
+(05:57 to 06:06)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tupelo_mip_lp: 32 passed; not applicable: rebuilt, levels
+
+The release run leaves the kit's extra DRC rules out at this size, and the
+whole run before it ran them with no marker. Density was not checked, and
+glitch and shift-mode power were not looked at.

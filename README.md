@@ -7,8 +7,10 @@ stream, builds each tile's six-level pyramid into eight two-port 512x32 SRAMs
 levels from tile to tile), and answers one trilinear sample per cycle at
 115 MHz while the next tile loads. It is a flat block on IHP SG13G2 with an
 AXI4-Lite register bank on a synchronous 57.5 MHz clock. Release 2.0 is a
-125 MHz grade of the same function in the same outline and pins, and release
-3.0 the same function at 115 MHz in a compact outline of 2.99 mm2.
+125 MHz grade of the same function in the same outline and pins, release
+3.0 the same function at 115 MHz in a compact outline of 2.99 mm2, and
+release 4.0 release 3.0 at 79.4 mW on the sustained workload in place of
+93.0 mW.
 
 ![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
@@ -18,6 +20,40 @@ AXI4-Lite register bank on a synchronous 57.5 MHz clock. Release 2.0 is a
 | 1.1 | dd31850 | the five event counters clear on a write to their address, made as an ECO on 1.0's routed database | r12 |
 | 2.0 | f3982f3 | 1.1's function at 125 MHz (core_clk 8.0 ns, aclk 16.0 ns), implemented again from synthesis in 1.0's outline, pins, grid and macro placement | r16, again in r17 and r21 |
 | 3.0 | 8461b38 | 1.1's function at 115 MHz in an outline of 1929.12 x 1549.80 um (2,989,750 um2), implemented again from synthesis with 1.0's pins, pin order and macro arrangement | r21 |
+| 4.0 | 02e422d | 3.0 at lower power: a macro is read only where a footprint texel of a weighted level lies in it, and the coarse operands hold at a zero level fraction; implemented again from synthesis in 3.0's outline, pins and grid | r24 |
+
+**Release 4.0** is commit 02e422d, signed off by run r24. It is release 3.0
+at 79.36 mW on the sustained workload at the typical corner, against 93.04 mW
+and a goal of at most 88.0 mW. The breakdown of 3.0's power (r22) put a third
+of it in the macros' read port, and a third of those reads fetched words that
+no result uses: the coarse level at a zero level fraction, and the bank of the
+other parity at a clamped edge. 4.0's sources are 3.0's copy with
+`lp/power.patch`, which reads a macro only where a footprint texel of a
+weighted level lies in it (5.29 reads a sample in place of 8), holds the
+coarse coordinates, operands and lerp registers at a zero fraction, and ties
+port A's read enable high. Every port behaves as in 3.0 at every core edge
+(`make lp-compare`), and Yosys proves that no result depends on a skipped
+word where the skip is decided (`make lp-proof`). It runs 3.0's stage scripts
+and settings but for an 80 um keep-out at the channel mouths and a Metal3
+reserve of 0.2 in global routing (`lp/settings.mk`, `lp/global_route.tcl`),
+which run r23 found necessary. The plan is the specification's Release 4.0
+section, and its review is in `doc/design_review.rst` (P1 to P12). In r24,
+`make lp-signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** (31 passed) and
+wrote 4.0's rows of `runs/signoff.csv`, and its four project scripts passed.
+The frozen check holds the ports, pins, pin order and outline to 3.0's routed
+database, and `make views RELEASE=4.0` built views whose abstract and
+pin-order file equal 3.0's byte for byte. `signoff run
+signoff/tupelo_mip_lp.toml --release` passed on the same build (32 passed,
+the kit's extra DRC rules left out at this size as in 1.1 to 3.0). `make
+lp-signoff` builds and signs off 4.0 alone. The layout is in `runs/low_power.png`.
+
+| power on the sustained workload, mW (typical corner) | 3.0 (r21) | 4.0 (r24) |
+|---|---|---|
+| macros | 48.38 | 37.92 |
+| sequential | 20.20 | 18.71 |
+| clock network | 11.33 | 11.02 |
+| combinational | 13.13 | 11.71 |
+| total | 93.04 | 79.36 |
 
 **Release 3.0** is commit 8461b38, signed off by run r21. Its sources are
 1.1's patched copy, synthesized again with 1.0's settings, and its
@@ -86,30 +122,32 @@ at RTL freeze and is stated in the floorplan: die 2106.24 x 1689.66 um (core
 
 ## Targets and results
 
-| target (the specification's) | 1.0 (r11, 4e4c8b3) | 1.1 (r12, dd31850) | 2.0 (r16, f3982f3) | 3.0 (r21, 8461b38) |
-|---|---|---|---|---|
-| core_clk and aclk periods | 8.695 and 17.39 ns | 8.695 and 17.39 ns | 8.0 and 16.0 ns | 8.695 and 17.39 ns |
-| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | 100% | 100% | 100% |
-| no request stall on the sustained workload | 0 cycles | 0 cycles | 0 cycles | 0 cycles |
-| latency at most 13 cycles with the result port ready | 12 | 12 | 12 | 12 |
-| no load stall at one tile every 288 cycles | 0 cycles | 0 cycles | 0 cycles | 0 cycles |
-| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (r01, 0d4d038), 30,238 at sign-off | 30,566 at sign-off | 30,747 at sign-off | 30,826 at sign-off |
-| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | the same outline, die area goal passed | the same outline, 48.5%, die area goal passed | its own outline, 58.0% (57.5% without ties), die area goal of at most 3.0 mm2 passed |
-| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | +0.433 ns | +0.058 ns at 8.0 ns | +0.483 ns |
-| hold at the slow and fast corners | +0.110 ns, worst mode and corner | +0.109 ns | +0.110 ns | +0.111 ns |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | the same | the same | the same |
-| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | 0.145% worst rail at 93.4 mW | 0.161% worst rail at 102.1 mW (125 MHz) | 0.13% worst rail at 93.0 mW |
-| DRC and LVS clean | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes |
-| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | 66 ps, no pin over | 83 ps, no pin over | 77 ps, no pin over |
-| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS |
-| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins, and Release 2.0) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | 0.286 ns slow, 0.170 ns fast | 0.287 ns slow, 0.131 ns fast | 0.199 ns slow, 0.111 ns fast |
-| hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked (`make views RELEASE=1.0`) | built and checked (`make views`) | built and checked (`make views RELEASE=2.0`) | built and checked (`make views RELEASE=3.0`) |
-| 1.1: cells added at most 240 (the specification, Release 1.1, Gate-level change) | | 215 | | |
-| 1.1: nets rerouted at most 500 | | 474 | | |
-| 1.1: no released cell moved, resized or removed; ports, pins, order, outline, placement and clock tree kept | | 0, 0, 0; frozen check passes | | |
-| 2.0: macro lead at least 0.45 ns at 8.0 ns (the specification, Release 2.0) | | | 0.492 to 0.574 ns slow | |
-| routed wire length | 2.259 m | 2.269 m | 2.277 m | 2.260 m |
-| 3.0: die area at most 3.0 mm2, 1.25:1, long edge at the bottom (the specification, Release 3.0) | | | | 2,989,750 um2, core 1.2500:1, `make compact-check-floorplan` passes |
+| target (the specification's) | 1.0 (r11, 4e4c8b3) | 1.1 (r12, dd31850) | 2.0 (r16, f3982f3) | 3.0 (r21, 8461b38) | 4.0 (r24, 02e422d) |
+|---|---|---|---|---|---|
+| core_clk and aclk periods | 8.695 and 17.39 ns | 8.695 and 17.39 ns | 8.0 and 16.0 ns | 8.695 and 17.39 ns | 8.695 and 17.39 ns |
+| one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | 100% | 100% | 100% | 100% |
+| no request stall on the sustained workload | 0 cycles | 0 cycles | 0 cycles | 0 cycles | 0 cycles |
+| latency at most 13 cycles with the result port ready | 12 | 12 | 12 | 12 | 12 |
+| no load stall at one tile every 288 cycles | 0 cycles | 0 cycles | 0 cycles | 0 cycles | 0 cycles |
+| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (r01, 0d4d038), 30,238 at sign-off | 30,566 at sign-off | 30,747 at sign-off | 30,826 at sign-off | 30,771 at sign-off |
+| 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | the same outline, die area goal passed | the same outline, 48.5%, die area goal passed | its own outline, 58.0% (57.5% without ties), die area goal of at most 3.0 mm2 passed | 3.0's outline, 58.0%, die area goal passed |
+| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | +0.433 ns | +0.058 ns at 8.0 ns | +0.483 ns | +0.110 ns |
+| hold at the slow and fast corners | +0.110 ns, worst mode and corner | +0.109 ns | +0.110 ns | +0.111 ns | +0.074 ns |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | the same | the same | the same | the same |
+| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | 0.145% worst rail at 93.4 mW | 0.161% worst rail at 102.1 mW (125 MHz) | 0.13% worst rail at 93.0 mW | 0.13% worst rail at 79.4 mW |
+| DRC and LVS clean | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes |
+| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | 66 ps, no pin over | 83 ps, no pin over | 77 ps, no pin over | 89 ps, no pin over |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,605 flops, SCAN PASS |
+| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins, and Release 2.0) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | 0.286 ns slow, 0.170 ns fast | 0.287 ns slow, 0.131 ns fast | 0.199 ns slow, 0.111 ns fast | 0.206 ns slow, 0.108 ns fast |
+| hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked (`make views RELEASE=1.0`) | built and checked (`make views`) | built and checked (`make views RELEASE=2.0`) | built and checked (`make views RELEASE=3.0`) | built and checked (`make views RELEASE=4.0`), LEF and pin order equal 3.0's |
+| 1.1: cells added at most 240 (the specification, Release 1.1, Gate-level change) | | 215 | | | |
+| 1.1: nets rerouted at most 500 | | 474 | | | |
+| 1.1: no released cell moved, resized or removed; ports, pins, order, outline, placement and clock tree kept | | 0, 0, 0; frozen check passes | | | |
+| 2.0: macro lead at least 0.45 ns at 8.0 ns (the specification, Release 2.0) | | | 0.492 to 0.574 ns slow | | |
+| routed wire length | 2.259 m | 2.269 m | 2.277 m | 2.260 m | 2.289 m |
+| 3.0: die area at most 3.0 mm2, 1.25:1, long edge at the bottom (the specification, Release 3.0) | | | | 2,989,750 um2, core 1.2500:1, `make compact-check-floorplan` passes | 2,989,750 um2, `make lp-check-floorplan` passes |
+| 4.0: power at most 88.0 mW on the sustained workload, typical corner (the specification, Release 4.0) | | | | 93.04 mW | 79.36 mW |
+| 4.0: ports, pins, pin order and outline of 3.0 | | | | | frozen check passes; LEF and pin-order file identical |
 
 Coverage by the bench is 100% of lines and branches in every release, and the
 mutant bars are met (26 of 30 over all modules, 19 of 20 in control logic). The project's clock check (`make check-clocks`, on the extracted final
@@ -182,11 +220,41 @@ Every target in the table is met. These points remain open:
   proofs are bounded by CPU time, and so did the three configurations signed
   off side by side in r17 and the four in r21. The earlier run's cause is
   still not known.
-- Every signed-off database was built from an empty build folder in the
-  session of r19 to r21, but no single `make signoff` took all four levels
-  from empty. Releases 1.0, 1.1 and 2.0 were rebuilt in a fresh clone (r19),
-  with 1.0's and 1.1's final databases identical to r12's, and 3.0 in the
-  working checkout (r18, r20). `make signoff` in r21 reused those builds.
+- No single `make signoff` has yet taken all five levels from an empty
+  build folder. Releases 1.0, 1.1 and 2.0 were rebuilt in a fresh clone
+  (r19), with 1.0's and 1.1's final databases identical to r12's, 3.0 in the
+  working checkout (r18, r20), and 4.0 from synthesis in the working
+  checkout (r24). `make signoff` in r21 reused the first four builds, and
+  4.0 was signed off alone (`make lp-signoff`). The run of all five from
+  empty, with its wall time and the five final hashes, is still to be made.
+- Release 4.0: the power figure is sign-off's. Its power run weighs each
+  macro access by the product of the enables' duties as if they were
+  independent, so port-B writes count at about 62% of their true rate in
+  every release, and the Liberty energy of the macros' true accesses is
+  about 9 mW above each sign-off figure (r22). 4.0 ties port A's read enable
+  high, so its reads count exactly, which puts its figure about 0.5 mW above
+  a like-for-like comparison with 3.0.
+- Release 4.0: setup closes at +0.110 ns (3.0: +0.483 ns), and the macro
+  lead is 0.309 ns at its least, 9 ps above the plan's floor of 0.3 ns,
+  because the macro branch arrives at 2.06 ns against the registers' 2.42 ns.
+  The hold at the worst mode and corner is +0.074 ns.
+- Release 4.0: its floorplan keeps 3.0's outline, macros, pins and grid, but
+  its channel-mouth keep-out is 80 um and global routing keeps a Metal3
+  reserve of 0.2 (3.0: 40 um and 0.3). With 3.0's figures the placement
+  packed the band below the left macro column and global routing kept one to
+  99 gcells over (r23). Only these settings were tried, one after the other.
+- Release 4.0: the equivalence check leaves 346 of 16,505 compare points to
+  random simulation, among them the filter's coarse lerp registers. The
+  proofs cover the read rule and the blend at a zero fraction, and
+  `make lp-compare` covers the rest end to end on the bench's tests only.
+- Release 4.0: the pre-route estimate (`make lp-estimate`) gives the read
+  data behind the macros no activity, about 0.6 mW low on 3.0's final
+  database, and its global-routing parasitics read about 1.8% high. It
+  serves to compare databases at the same stage.
+- Release 4.0: the cells, the scan chains and the tree are new, so the chip
+  generates the scan patterns of 4.0 from its netlist. Glitch power, the
+  shift mode's power and power at the slow and fast corners were not
+  checked.
 - Release 3.0: one floorplan was judged at global routing (attempt A). It
   met the thresholds for detailed routing, which were set after the trial
   from 1.0's figures at the same stage (the design review, H3), so the other
@@ -261,16 +329,16 @@ repository.
 
     make ci
 
-It runs the checks of the four releases in four lanes side by side. Release
+It runs the checks of the five releases in four lanes side by side. Release
 1.1's patched copy of the sources (`make eco-sources`) is made first, because
-the lanes of 1.1, 2.0 and 3.0 read it.
+the lanes of 1.1, 2.0, 3.0 and 4.0 read it.
 
 | lane | what it runs |
 |---|---|
 | 1.0 | the generated vectors against the model, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the flow through detailed placement with its floorplan and scan checks, and `signoff run --early` on the placed database |
 | 1.1 | `signoff run --only lock,design,bench,coverage,mutants` on the patched copy |
 | 2.0 | its sources, the bench at 8.0 ns (`--only lock,design,bench`), the flow through global placement with the floorplan and scan checks, and `signoff run --early` on that placement |
-| 3.0 | its sources, the bench (`--only lock,design,bench`), the flow through global placement with the floorplan and scan checks of the compact outline, and `signoff run --early` on that placement |
+| 3.0 and 4.0 | the sources of both, both benches (`--only lock,design,bench`), 4.0's four-state check, proofs and comparison with 3.0 on every test, then each flow through global placement with the floorplan and scan checks of the compact outline, and `signoff run --early` on each placement |
 
 The flow stages pin eight threads, so the flows take turns beside the mutant
 runs (`-j 4` for 1.0, `-j 3` for 1.1), and a flow step's time includes its
@@ -289,14 +357,17 @@ else, it passed all 18 steps in 8 min 26 s.
 | `floorplan`, `scan`, `pdn`, `place`, `repair` | our own stages, each reading the previous database |
 | `stitch`, `cts`, `post-cts`, `grt`, `route` | scan chains, clock trees, routing |
 | `eco`, `final`, `gds` | post-route ECO, final database with fill, GDS |
-| `views` | hand-off views of 1.1 in `build/counter_clear/views` (`RELEASE=1.0`: 1.0's in `build/views`, `2.0` and `3.0` in `build/grade125/views` and `build/compact/views`) and their checks (`check-models`, `check-sdc`, `check-lef`, `check-liberty`, `check-access`) |
+| `views` | hand-off views of 1.1 in `build/counter_clear/views` (`RELEASE=1.0`: 1.0's in `build/views`, `2.0`, `3.0` and `4.0` in `build/grade125/views`, `build/compact/views` and `build/lp/views`) and their checks (`check-models`, `check-sdc`, `check-lef`, `check-liberty`, `check-access`) |
 | `eco-sources`, `eco-synth`, `eco-patch`, `eco-repair`, `eco-final`, `eco-gds` | release 1.1: patched sources, reference netlist, the ECO on 1.0's database, repair against extracted wiring, fill and GDS in `build/counter_clear` |
 | `eco-mutants`, `eco-proof` | mutants of the 1.1 lines against the patched bench, and the equivalence proof of a listed mutant |
 | `grade-sources`, `grade-synth`, `grade-floorplan` to `grade-final`, `grade` | release 2.0: the 1.1 copy with the grade's patches, and each flow stage of the grade into `build/grade125` |
 | `grade-signoff`, `grade-paths`, `grade-ci-flow`, `grade-early` | the grade's sign-off and project scripts alone, its path classes on the placed database, and its placement checks |
 | `compact-sources`, `compact-synth`, `compact-floorplan` to `compact-final`, `compact` | release 3.0: the 1.1 copy, its synthesis and each flow stage in the compact outline into `build/compact`, with the settings of `compact/settings.mk`; `COMPACT_TRIAL=<name>` runs the stages after synthesis in a trial folder of its own |
 | `compact-signoff`, `compact-paths`, `compact-demand`, `compact-ci-flow`, `compact-early`, `compact-power-sources` | the derivative's sign-off and project scripts alone, its path classes at placement and global routing, the routing demand and first-pass congestion by region (`DEMAND_ODB` names another database), its placement checks, and its feed points |
-| `signoff` | sign-off of the four configurations side by side, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-`, `grade-` and `compact-` forms, and the compact floorplan check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `lp-sources`, `lp-synth`, `lp-floorplan` to `lp-final`, `lp` | release 4.0: 3.0's copy with `lp/power.patch`, its synthesis and each flow stage into `build/lp`, with `lp/settings.mk`; `LP_TRIAL=<name>` runs the stages after synthesis in a trial folder |
+| `lp-signoff`, `lp-paths`, `lp-ci-flow`, `lp-early`, `lp-power-sources` | 4.0's sign-off and project scripts alone, its path classes, placement checks and feed points |
+| `lp-estimate`, `lp-breakdown`, `lp-proof`, `lp-compare`, `lp-faults` | the workload's power on a globally routed database (`ESTIMATE_ODB`), the breakdown of a sign-off run's power (`BREAKDOWN_RUN`), the proofs of the read rule, the comparison of 3.0 and 4.0 on every test, and that comparison on seven broken copies |
+| `signoff` | sign-off of the five configurations side by side, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-`, `grade-`, `compact-` and `lp-` forms, and the floorplan checks of 3.0 and 4.0; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
 | `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
 | `check-floorplan`, `early` | floorplan and scan targets, early sign-off |
