@@ -89,3 +89,20 @@ After the release commit, ``signoff run signoff/tupelo_mip_lp.toml
 The release run leaves the kit's extra DRC rules out at this size, and the
 whole run before it ran them with no marker. Density was not checked, and
 glitch and shift-mode power were not looked at.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit c2f8c7a with an empty HOME, on a
+machine running nothing else, passed all 26 steps of its four lanes in 697 s
+(11 min 37 s; r21: 18 steps in 506 s). The lane of 3.0 and 4.0 took 696 s,
+of which 4.0's comparison with 3.0 took 77 s and its flow through placement
+330 s, waiting for its turn at the flow lock::
+
+    PASS  lp_four_state  (0 s)
+    PASS  lp_proof  (1 s)
+    PASS  lp_compare  (77 s)
+    PASS  lp_flow  (330 s)
+    PASS  lp_floorplan_targets  (3 s)
+    PASS  signoff_lp_early  (21 s)
+    26 passed, 0 failed, 697 s in all

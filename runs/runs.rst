@@ -251,6 +251,18 @@ that the stage was not reached, so the figure does not exist yet.
      - 30,771 logic cells; 80.14 mW estimated at global routing (3.0:
        94.01 on the same script)
 
+   * - r24
+     - 02e422d
+     - release 4.0 to GDS, sign-off with ``--record`` and ``--release``,
+       views, CI in a fresh clone
+     - +0.110
+     - 0
+     - +0.074 (worst mode and corner)
+     - 0
+     - 0 (router and KLayout deck)
+     - 641,096; 79.36 mW (3.0: 93.04); SIGNOFF PASS, every project script
+       and the views pass
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -269,7 +281,10 @@ sign-off at 125 MHz, and ``r17_three_configurations.rst`` the three releases sig
 ``r19_rebuild.rst`` the rebuild of releases 1.0, 1.1 and 2.0 from an empty build folder,
 ``r20_compact_build.rst`` the first builds of release 3.0 with their misses and fixes, and
 ``r21_four_configurations.rst`` the sign-off of release 3.0 and of all four configurations.
+``r22_power_breakdown.rst`` breaks down release 3.0's power, ``r23_low_power_attempt.rst`` covers
+release 4.0's attempt through global routing with its estimate and routing settings, and
+``r24_low_power_signoff.rst`` its sign-off, views and CI.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
 ``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12,
-and ``grade125.png``, the layout of release 2.0, from r16, and ``compact.png``, the layout of
-release 3.0, from r21.
+and ``grade125.png``, the layout of release 2.0, from r16, ``compact.png``, the layout of
+release 3.0, from r21, and ``low_power.png``, the layout of release 4.0, from r24.

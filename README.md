@@ -346,8 +346,9 @@ wait for its turn. Each lane's steps and wall time are printed when all lanes
 have ended, then the count over every step and the whole wall time. A step
 left without its input by an earlier failure, and a lane that stops early,
 count as failed. `.ci/run` installs what it needs and calls it. In a fresh
-clone of commit 67b8f06 with an empty HOME, on a machine running nothing
-else, it passed all 18 steps in 8 min 26 s.
+clone of commit c2f8c7a with an empty HOME, on a machine running nothing
+else, it passed all 26 steps in 697 s (11 min 37 s), the lane of 3.0 and 4.0
+the longest at 696 s (r24).
 
 ## Make targets
 
