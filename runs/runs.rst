@@ -263,6 +263,18 @@ that the stage was not reached, so the figure does not exist yet.
      - 641,096; 79.36 mW (3.0: 93.04); SIGNOFF PASS, every project script
        and the views pass
 
+   * - r25
+     - 73b01ae
+     - ``make signoff`` of the five configurations on the existing builds;
+       4.0 rebuilt in a clean clone
+     - as r21 and r24
+     - 0
+     - as r21 and r24
+     - 0
+     - 0 (router and KLayout deck)
+     - SIGNOFF PASS on all five, all 17 project scripts pass; 4.0's final
+       database identical to r24's
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -283,7 +295,8 @@ sign-off at 125 MHz, and ``r17_three_configurations.rst`` the three releases sig
 ``r21_four_configurations.rst`` the sign-off of release 3.0 and of all four configurations.
 ``r22_power_breakdown.rst`` breaks down release 3.0's power, ``r23_low_power_attempt.rst`` covers
 release 4.0's attempt through global routing with its estimate and routing settings, and
-``r24_low_power_signoff.rst`` its sign-off, views and CI.
+``r24_low_power_signoff.rst`` its sign-off, views and CI, and ``r25_five_configurations.rst``
+the five configurations signed off side by side and 4.0 rebuilt in a clean clone.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
 ``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12,
 and ``grade125.png``, the layout of release 2.0, from r16, ``compact.png``, the layout of

@@ -224,9 +224,10 @@ Every target in the table is met. These points remain open:
   build folder. Releases 1.0, 1.1 and 2.0 were rebuilt in a fresh clone
   (r19), with 1.0's and 1.1's final databases identical to r12's, 3.0 in the
   working checkout (r18, r20), and 4.0 from synthesis in the working
-  checkout (r24). `make signoff` in r21 reused the first four builds, and
-  4.0 was signed off alone (`make lp-signoff`). The run of all five from
-  empty, with its wall time and the five final hashes, is still to be made.
+  checkout (r24), and 4.0 again in a clean clone with the same final
+  database (r25). `make signoff` in r25 signed off all five configurations
+  side by side on those builds, and every project script passed. The run of
+  all five from empty, with its wall time, is still to be made.
 - Release 4.0: the power figure is sign-off's. Its power run weighs each
   macro access by the product of the enables' duties as if they were
   independent, so port-B writes count at about 62% of their true rate in
