@@ -498,6 +498,17 @@ lp-estimate: $(ESTIMATE_ODB)
 lp-breakdown:
 	python3 lp/power_breakdown.py $(BREAKDOWN_RUN) $(BREAKDOWN_NETLIST)
 
+# The macros' clock-pin energy with each enable state counted on the workload, in place of the power run's product
+# of duties, against 4.0's power goal. ENERGY_SOURCE and ENERGY_RUN name another release's sources and sign-off run.
+ENERGY_SOURCE ?= $(LP_SRC)
+ENERGY_RUN ?= build/signoff/tupelo_mip_lp
+ENERGY_NAME ?= lp
+ENERGY_LIMITS ?= signoff/tupelo_mip_lp.limits.toml
+.PHONY: lp-access-energy
+lp-access-energy: $(LP_DIR)/design.json
+	SOURCE=$(ENERGY_SOURCE) SIGNOFF_FOLDER=$(ENERGY_RUN) ENERGY_OUT=build/access_energy/$(ENERGY_NAME) \
+	  ENERGY_LIMITS=$(ENERGY_LIMITS) lp/access_energy/run.sh
+
 lp-proof: $(LP_DIR)/design.json
 	SOURCE=$(LP_SRC) PROOF_OUT=$(LP_DIR)/proof lp/proof/run.sh
 
@@ -636,7 +647,7 @@ SIGNOFF_CONFIGS := tupelo_mip counter_clear tupelo_mip_125 tupelo_mip_compact tu
 PROJECT_CHECKS := scan-sim check-clocks check-targets eco-scan-sim eco-check-clocks eco-check-targets \
   grade-scan-sim grade-check-clocks grade-check-targets \
   compact-scan-sim compact-check-clocks compact-check-targets compact-check-floorplan \
-  lp-scan-sim lp-check-clocks lp-check-targets lp-check-floorplan
+  lp-scan-sim lp-check-clocks lp-check-targets lp-check-floorplan lp-access-energy
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1
 signoff: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds $(GRADE_RESULTS)/final.gds $(COMPACT_DIR)/results/final.gds \
@@ -681,7 +692,7 @@ lp-signoff: $(LP_DIR)/results/final.gds $(COMPACT_DIR)/results/final.odb lp-imag
 	mkdir -p build/signoff; status=0; \
 	$(call SIGNOFF_RUN,tupelo_mip_lp,14) || status=1; \
 	tail -n 1 build/signoff/tupelo_mip_lp.log; \
-	for check in lp-scan-sim lp-check-clocks lp-check-targets lp-check-floorplan; do \
+	for check in lp-scan-sim lp-check-clocks lp-check-targets lp-check-floorplan lp-access-energy; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -275,6 +275,19 @@ that the stage was not reached, so the figure does not exist yet.
      - SIGNOFF PASS on all five, all 17 project scripts pass; 4.0's final
        database identical to r24's
 
+   * - r26
+     - 94259ed
+     - ``make -j2 signoff`` in a clean clone from an empty build folder
+       (2 h 26 min 31 s); the macros' states counted on the workload
+     - as r21 and r24
+     - 0
+     - as r21 and r24
+     - 0
+     - 0 (router and KLayout deck)
+     - SIGNOFF PASS on all five, all 17 project scripts pass; all five
+       final databases identical to r21's and r24's; 4.0 at 88.49 mW with
+       the counted macro states (sign-off: 79.36), 0.49 over the goal
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -296,7 +309,9 @@ sign-off at 125 MHz, and ``r17_three_configurations.rst`` the three releases sig
 ``r22_power_breakdown.rst`` breaks down release 3.0's power, ``r23_low_power_attempt.rst`` covers
 release 4.0's attempt through global routing with its estimate and routing settings, and
 ``r24_low_power_signoff.rst`` its sign-off, views and CI, and ``r25_five_configurations.rst``
-the five configurations signed off side by side and 4.0 rebuilt in a clean clone.
+the five configurations signed off side by side and 4.0 rebuilt in a clean clone, and
+``r26_from_empty.rst`` all five levels built and signed off from an empty build folder, with the
+macros' clock-pin states counted on the workload.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
 ``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12,
 and ``grade125.png``, the layout of release 2.0, from r16, ``compact.png``, the layout of

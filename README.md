@@ -146,7 +146,7 @@ at RTL freeze and is stated in the floorplan: die 2106.24 x 1689.66 um (core
 | 2.0: macro lead at least 0.45 ns at 8.0 ns (the specification, Release 2.0) | | | 0.492 to 0.574 ns slow | | |
 | routed wire length | 2.259 m | 2.269 m | 2.277 m | 2.260 m | 2.289 m |
 | 3.0: die area at most 3.0 mm2, 1.25:1, long edge at the bottom (the specification, Release 3.0) | | | | 2,989,750 um2, core 1.2500:1, `make compact-check-floorplan` passes | 2,989,750 um2, `make lp-check-floorplan` passes |
-| 4.0: power at most 88.0 mW on the sustained workload, typical corner (the specification, Release 4.0) | | | | 93.04 mW | 79.36 mW |
+| 4.0: power at most 88.0 mW on the sustained workload, typical corner (the specification, Release 4.0) | | | | 93.04 mW (102.70 with the macros' states counted, r26) | 79.36 mW by sign-off; 88.49 mW with the macros' states counted (r26), **0.49 mW over, in `signoff/pending`** |
 | 4.0: ports, pins, pin order and outline of 3.0 | | | | | frozen check passes; LEF and pin-order file identical |
 
 Coverage by the bench is 100% of lines and branches in every release, and the
@@ -194,7 +194,9 @@ and what it need not (pins, outline, floorplan, supply straps).
 
 ## Open points
 
-Every target in the table is met. These points remain open:
+Every target in the table is met but release 4.0's power with the macros'
+states counted (r26), which stands in `signoff/pending`. These points remain
+open:
 
 - Release 1.1: the reference netlist for equivalence is release 1.0's
   synthesis with the changed cones taken from a resynthesis of the patched
@@ -220,21 +222,23 @@ Every target in the table is met. These points remain open:
   proofs are bounded by CPU time, and so did the three configurations signed
   off side by side in r17 and the four in r21. The earlier run's cause is
   still not known.
-- No single `make signoff` has yet taken all five levels from an empty
-  build folder. Releases 1.0, 1.1 and 2.0 were rebuilt in a fresh clone
-  (r19), with 1.0's and 1.1's final databases identical to r12's, 3.0 in the
-  working checkout (r18, r20), and 4.0 from synthesis in the working
-  checkout (r24), and 4.0 again in a clean clone with the same final
-  database (r25). `make signoff` in r25 signed off all five configurations
-  side by side on those builds, and every project script passed. The run of
-  all five from empty, with its wall time, is still to be made.
-- Release 4.0: the power figure is sign-off's. Its power run weighs each
-  macro access by the product of the enables' duties as if they were
-  independent, so port-B writes count at about 62% of their true rate in
-  every release, and the Liberty energy of the macros' true accesses is
-  about 9 mW above each sign-off figure (r22). 4.0 ties port A's read enable
-  high, so its reads count exactly, which puts its figure about 0.5 mW above
-  a like-for-like comparison with 3.0.
+- Release 4.0 at commit 94259ed misses its power goal by 0.49 mW when the
+  macros' accesses are counted. Sign-off's power run weighs each state of a
+  macro's clock pin by the product of its enables' duties as if they were
+  independent, so port-B writes (MEN, WEN and REN all in one state) count at
+  about 62% of their rate in every release. `make lp-access-energy` counts
+  each port's state at every edge of the same workload and takes each
+  state's energy from the macro's Liberty: 4.0 draws 88.49 mW where sign-off
+  gives 79.36 mW, and 3.0 102.70 mW where sign-off gives 93.04 mW (r26).
+  Sign-off's own figure passes the locked limit; the counted one stands in
+  `signoff/pending` with a 'tool:' reason, and `make signoff` and `make
+  lp-signoff` exit with status 1 on it. This is the first of the release's
+  attempts at the goal.
+- `make -j2 signoff` in a clean clone of commit 94259ed, from an empty build
+  folder, rebuilt all five levels and signed them off in 2 h 26 min 31 s
+  (r26): SIGNOFF PASS on all five configurations, all seventeen project
+  scripts passed, and all five final databases are identical to r21's
+  (1.0 to 3.0) and r24's (4.0).
 - Release 4.0: setup closes at +0.110 ns (3.0: +0.483 ns), and the macro
   lead is 0.309 ns at its least, 9 ps above the plan's floor of 0.3 ns,
   because the macro branch arrives at 2.06 ns against the registers' 2.42 ns.
@@ -368,7 +372,7 @@ the longest at 696 s (r24).
 | `compact-signoff`, `compact-paths`, `compact-demand`, `compact-ci-flow`, `compact-early`, `compact-power-sources` | the derivative's sign-off and project scripts alone, its path classes at placement and global routing, the routing demand and first-pass congestion by region (`DEMAND_ODB` names another database), its placement checks, and its feed points |
 | `lp-sources`, `lp-synth`, `lp-floorplan` to `lp-final`, `lp` | release 4.0: 3.0's copy with `lp/power.patch`, its synthesis and each flow stage into `build/lp`, with `lp/settings.mk`; `LP_TRIAL=<name>` runs the stages after synthesis in a trial folder |
 | `lp-signoff`, `lp-paths`, `lp-ci-flow`, `lp-early`, `lp-power-sources` | 4.0's sign-off and project scripts alone, its path classes, placement checks and feed points |
-| `lp-estimate`, `lp-breakdown`, `lp-proof`, `lp-compare`, `lp-faults` | the workload's power on a globally routed database (`ESTIMATE_ODB`), the breakdown of a sign-off run's power (`BREAKDOWN_RUN`), the proofs of the read rule, the comparison of 3.0 and 4.0 on every test, and that comparison on seven broken copies |
+| `lp-estimate`, `lp-breakdown`, `lp-access-energy`, `lp-proof`, `lp-compare`, `lp-faults` | the workload's power on a globally routed database (`ESTIMATE_ODB`), the breakdown of a sign-off run's power (`BREAKDOWN_RUN`), the macros' clock-pin energy with each enable state counted on the workload against the power goal (`ENERGY_SOURCE`, `ENERGY_RUN`, `ENERGY_LIMITS` for another release), the proofs of the read rule, the comparison of 3.0 and 4.0 on every test, and that comparison on seven broken copies |
 | `signoff` | sign-off of the five configurations side by side, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-`, `grade-`, `compact-` and `lp-` forms, and the floorplan checks of 3.0 and 4.0; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
 | `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
