@@ -488,7 +488,7 @@ ESTIMATE_ODB ?= $(LP_RESULTS)/6_4_grt.odb
 ESTIMATE_NAME ?= grt
 BREAKDOWN_RUN ?= build/signoff/tupelo_mip_lp
 BREAKDOWN_NETLIST ?= $(LP_RESULTS)/final.v
-.PHONY: lp-estimate lp-breakdown lp-proof lp-compare lp-faults
+.PHONY: lp-estimate lp-breakdown lp-proof lp-held-word lp-compare lp-faults
 lp-estimate: $(ESTIMATE_ODB)
 	ESTIMATE_ODB=$< ESTIMATE_OUT=$(LP_RUN)/estimate_$(ESTIMATE_NAME) ESTIMATE_SDC=$(COMPACT)/constraints/func.sdc \
 	  lp/power_estimate.sh 2>&1 | tee $(LP_REPORTS)/estimate_$(ESTIMATE_NAME).txt
@@ -511,6 +511,9 @@ lp-access-energy: $(LP_DIR)/design.json
 
 lp-proof: $(LP_DIR)/design.json
 	SOURCE=$(LP_SRC) PROOF_OUT=$(LP_DIR)/proof lp/proof/run.sh
+
+lp-held-word: $(LP_DIR)/design.json
+	SOURCE=$(LP_SRC) HELD_WORD_OUT=$(LP_DIR)/held_word lp/held_word/run.sh
 
 lp-compare: $(LP_DIR)/design.json $(COMPACT_DIR)/design.json
 	lp/compare/run.sh

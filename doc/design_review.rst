@@ -531,3 +531,70 @@ held.
      - low
      - Each macro's address and capture registers are signals of their own.
      - Verilator lint of 4.0's sources gives no MULTIDRIVEN warning.
+
+Release 4.0, second attempt
+---------------------------
+
+The held word (the specification, Release 4.0, Second attempt) was reviewed
+from the requirements, the plan, the patch, the proof with its macro model,
+and the kit's macro model and Liberty, by a reviewer who had no part in it.
+The reviewer simulated the new bank beside 3.0's, ran the proof intact, with
+a stale-word break and with ``scan_en`` left free, and timed the new logic on
+the globally routed database. No case was found in functional operation in
+which a skipped read returns a word other than the macro's. The compares into
+the macro's memory enable had +4.59 ns of setup and +0.59 ns of hold at the
+slow corner without derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Q1
+     - With ``scan_en`` high for two cycles and no reset after it, the bank
+       keeps its held-valid flag while the held address follows the address
+       bus, and the next reads of word 5 return word 7's data. 3.0 returns
+       word 5. The proof ties ``scan_en`` low.
+     - low
+     - A shift already leaves the control state random, so functional
+       operation must begin with a reset. The integration notes for 4.0 now
+       state this rule for read data too.
+     - ``lp/held_word/run.sh`` enters scan mode 40 times, each followed by
+       the reset, and checks every read after it.
+   * - Q2
+     - No run of the locked testbench sees a stale held word. A mutant
+       "``held_valid`` inverted" survived sign-off's draw on 4.0's sources,
+       and the stale-word break of ``lp/compare/faults.sh`` passes every
+       bench run, so only the proof catches them. The plan said that the
+       workload catches a stale word, which no test shows.
+     - medium
+     - A directed bank-level testbench with a shadow of each macro: random
+       reads that repeat the last address 60% of the time and port-B
+       writes to four words a macro, with every read checked. The plan's
+       sentence is corrected. The testbench stays locked, so the mutant is
+       listed in ``signoff/pending`` with this failing case.
+     - ``make lp-held-word`` (47,751 reads checked, 491 of them after a
+       rewrite of the held word). It fails with 444, 1,152 and 41,047
+       wrong reads on three broken copies (flag inverted, writes ignored,
+       address compare dropped), run r27. CI runs it.
+   * - Q3
+     - The plan said that a mutant which stops the skip only adds reads that
+       no output uses. Those reads are captured and selected, so sign-off's
+       set-aside rule does not describe them, and such a mutant would
+       survive.
+     - low
+     - Corrected in the plan. No draw was run that hits it.
+     - Not covered. The held-word testbench sees no difference either,
+       because the word is the same.
+   * - Q4
+     - The estimate counted 144 flops and 16 gates where the patch adds 80
+       flops and 8 gates, and started the capture line from about 2 mW where
+       r22 gives 1.68 mW, of which only clock-pin power is saved.
+     - low
+     - Corrected in the plan to +0.4 and -0.3 mW. The total moves from
+       -7.5 to -7.75 mW.
+     - The estimate at global routing, -7.69 mW, run r27.

@@ -1503,10 +1503,10 @@ write. The Liberty energy of those writes at their true rate is about 9 mW
 above the figure, in every release alike, so 3.0 and 4.0 compare like for
 like but the sign-off figure is below the macros' true draw.
 
-Result
-~~~~~~
+Result of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first attempt met the goal, so the second was not run. At global routing
+At global routing
 the workload's estimate gave 80.14 mW against 94.01 mW for 3.0 on the same
 script (run r23), and sign-off measured 79.36 mW (run r24):
 
@@ -1521,3 +1521,88 @@ total                  93.04       79.36       -13.68      -13.3
 The cost is setup margin and macro lead. Setup closes at +0.110 ns (3.0:
 +0.483 ns) and the macro lead is 0.309 ns at its least against the floor of
 0.3 ns.
+
+By sign-off's figure the first attempt met the goal. Counted on the workload
+(``make lp-access-energy``, run r26), the macros' clock-pin states give
+88.49 mW, 0.49 mW over it: the power run weighs each state of a macro's
+clock pin by the product of its enables' duties, and port B's writes, whose
+memory, write and read enables move together, count at 62% of their rate.
+Sign-off's figure passes the locked limit, and the counted figure stands in
+``signoff/pending`` as a 'tool:' row.
+
+Second attempt: the held word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the states counted (run r26), 4.0's macros draw 47.06 mW of 88.49:
+port A 21.63 mW, port B 24.60 mW and the other pins 0.82 mW. Port B writes
+on 11,456 of the workload's 18,754 edges a macro, the loader's and builder's
+words that the function needs. Port A makes 97,502 reads on the workload.
+Traced on 4.0's sources, 35,883 of them (36.8%) read the same macro at the
+same address as that macro's previous read, with no port-B write to the
+address in between. Most samples are magnified raster requests at level 0,
+where the footprint moves by less than a texel from one sample to the next,
+so consecutive samples fetch the same words.
+
+The second attempt sends such a read not to the macro but to the bank's
+capture register, which still holds the word. The plan's first named
+candidate, a clock tree with fewer and smaller buffers, can save at most
+part of the 3.3 mW that the 124 buffers of size 16 draw, and it costs the
+macro lead that the first attempt left at 9 ps above its floor; the held
+word saves more than twice that without touching the tree.
+
+=================================================================  ==========
+change                                                             estimate
+=================================================================  ==========
+35,883 of 97,502 port-A reads skipped, at 36.01 - 0.32 pJ each        -7.85 mW
+over the workload's 18,754 edges of 8.695 ns
+capture registers not clocked on a skipped read (clock pins of     -0.3 mW
+r22's 1.68 mW)
+held address (9 flops), held flag, gate and two 9-bit compares       +0.4 mW
+a macro (80 flops and 8 gates in all, at r22's 4.4 uW a flop)
+total                                                                -7.75 mW
+=================================================================  ==========
+
+The estimate puts 4.0 at about 80.7 mW with the states counted, and sign-off
+at about 71.6 mW. The table as first written counted 144 flops and 16 gates
+and a capture saving of 0.5 mW, for -7.5 mW in all. The design review
+corrected both lines (finding Q4). Port A's read enable stays tied high, so the power run
+weighs port A's reads exactly and the two figures move alike.
+
+The change is ``lp/read_reuse.patch`` on ``texel_bank``, applied after
+``lp/power.patch``. Each macro gets a held address register, loaded through
+its own ``clock_gate`` at each read, and a held-valid flag. A read goes to
+the macro unless the flag is set and its address equals the held address;
+such a read leaves the capture register's gate closed, so the register keeps
+the word that the macro returned for the held address. A port-B write to the
+held address clears the flag at the edge where it reaches the macro, so the
+next read of that address goes to the macro. The compares take the address
+register and the held address, both register outputs, so the new path to
+the macro's memory enable starts at a register in the bank.
+
+A skipped read is safe only if the held word equals what the macro would
+return. ``lp/proof/read_reuse.sv`` states this for every request of a bank
+that the gather uses: the word in the capture register equals the macro's
+word at the address as it stood before the read edge. Yosys proves it by
+induction for any inputs, against a one-word model of the macro
+(``lp/proof/RM_IHPSG13_2P_512x32_c2_bm_bist.sv``, written here, not the
+kit's), as the third step of ``lp/proof/run.sh``. A read whose edge meets a
+port-B write of the same word returns no defined data in 3.0 either, and is
+not checked; ``lp/compare/run.sh`` shows that no such collision arises,
+because every 4.0 read is one that 3.0 makes at the same edge, macro and
+address. ``lp/compare/faults.sh`` gains an eighth break, a held word kept
+across a port-B write. Every test of the locked testbench still passes with
+it, because no test reads a held word again after its rewrite, and the proof
+fails. ``lp/held_word/run.sh`` is a bank-level testbench of our own with a
+shadow of each macro. It repeats the last read 60% of the time, writes four
+words a macro through port B, and checks every read, so it fails on a stale
+word. A mutant that stops the skip makes a read whose word is the same and
+is used, so no test can catch it.
+
+A shift leaves the held-valid flag and the held address in any state, like
+the rest of the control state. Functional operation must therefore begin
+with ``core_rst_n`` after scan, or a read can be served a word of another
+address.
+
+4.0 is built again from synthesis with both patches, with 3.0's outline,
+pins and grid and the first attempt's settings, and judged at global routing
+with the workload's activity before detailed routing.

@@ -50,7 +50,7 @@ try_break() {
   if [ "$compare_status" != 0 ] || ! grep -q '^COMPARE PASS' "$folder/compare.log"; then
     compare="FAIL"
   fi
-  if [ "$proof_status" != 0 ] || [ "$(grep -c '^PROOF PASS' "$folder/proof.log")" != 2 ]; then
+  if [ "$proof_status" != 0 ] || [ "$(grep -c '^PROOF PASS' "$folder/proof.log")" != 3 ]; then
     proofs_failed=$(sed -n 's/^PROOF FAIL \([a-z_]*\).*/\1/p' "$folder/proof.log" | paste -s -d ,)
     proof="FAIL (${proofs_failed:-no verdict})"
   fi
@@ -104,6 +104,11 @@ try_break blend_from_coarse rtl/level_blend.sv "proof blend_skip" \
 # read check sees it.
 try_break coarse_read_unweighted rtl/footprint_addr.sv "compare reads" \
   's/assign coarse_read     = (rd_valid && coarse_weighted) ?/assign coarse_read     = rd_valid ?/'
+
+# The bank keeps serving its held word after port B has written that word.
+# No test of the locked bench reads such a word again, so only the proof sees it.
+try_break reuse_ignores_writes rtl/texel_bank.sv "proof read_reuse" \
+  's/held_valid <= (read_valid\[m\] || held_valid) \&\& !write_hit;/held_valid <= read_valid[m] || held_valid;/'
 
 echo "wall time $(($(date +%s) - start)) s"
 if [ "$failed" = 0 ]; then

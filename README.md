@@ -370,9 +370,9 @@ the longest at 696 s (r24).
 | `grade-signoff`, `grade-paths`, `grade-ci-flow`, `grade-early` | the grade's sign-off and project scripts alone, its path classes on the placed database, and its placement checks |
 | `compact-sources`, `compact-synth`, `compact-floorplan` to `compact-final`, `compact` | release 3.0: the 1.1 copy, its synthesis and each flow stage in the compact outline into `build/compact`, with the settings of `compact/settings.mk`; `COMPACT_TRIAL=<name>` runs the stages after synthesis in a trial folder of its own |
 | `compact-signoff`, `compact-paths`, `compact-demand`, `compact-ci-flow`, `compact-early`, `compact-power-sources` | the derivative's sign-off and project scripts alone, its path classes at placement and global routing, the routing demand and first-pass congestion by region (`DEMAND_ODB` names another database), its placement checks, and its feed points |
-| `lp-sources`, `lp-synth`, `lp-floorplan` to `lp-final`, `lp` | release 4.0: 3.0's copy with `lp/power.patch`, its synthesis and each flow stage into `build/lp`, with `lp/settings.mk`; `LP_TRIAL=<name>` runs the stages after synthesis in a trial folder |
+| `lp-sources`, `lp-synth`, `lp-floorplan` to `lp-final`, `lp` | release 4.0: 3.0's copy with `lp/power.patch` and `lp/read_reuse.patch`, its synthesis and each flow stage into `build/lp`, with `lp/settings.mk`; `LP_TRIAL=<name>` runs the stages after synthesis in a trial folder |
 | `lp-signoff`, `lp-paths`, `lp-ci-flow`, `lp-early`, `lp-power-sources` | 4.0's sign-off and project scripts alone, its path classes, placement checks and feed points |
-| `lp-estimate`, `lp-breakdown`, `lp-access-energy`, `lp-proof`, `lp-compare`, `lp-faults` | the workload's power on a globally routed database (`ESTIMATE_ODB`), the breakdown of a sign-off run's power (`BREAKDOWN_RUN`), the macros' clock-pin energy with each enable state counted on the workload against the power goal (`ENERGY_SOURCE`, `ENERGY_RUN`, `ENERGY_LIMITS` for another release), the proofs of the read rule, the comparison of 3.0 and 4.0 on every test, and that comparison on seven broken copies |
+| `lp-estimate`, `lp-breakdown`, `lp-access-energy`, `lp-proof`, `lp-held-word`, `lp-compare`, `lp-faults` | the workload's power on a globally routed database (`ESTIMATE_ODB`), the breakdown of a sign-off run's power (`BREAKDOWN_RUN`), the macros' clock-pin energy with each enable state counted on the workload against the power goal (`ENERGY_SOURCE`, `ENERGY_RUN`, `ENERGY_LIMITS` for another release), the proofs of the read rule and the held word, the bank-level testbench of the held word, the comparison of 3.0 and 4.0 on every test, and that comparison with the proofs on eight broken copies |
 | `signoff` | sign-off of the five configurations side by side, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-`, `grade-`, `compact-` and `lp-` forms, and the floorplan checks of 3.0 and 4.0; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
 | `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
