@@ -465,10 +465,12 @@ $(LP_RESULTS)/1_synth.odb: $(LP_SYNTH)/1_synth.odb
 	cp $< $@
 endif
 
-# Each stage runs the grade's script, and global routing runs it with more rip-up iterations (lp/global_route.tcl)
+# Each stage runs the grade's script. Global routing runs it with more rip-up iterations (lp/global_route.tcl), and
+# the ECO adds a round for slew (lp/eco.tcl).
 $(foreach stage,$(GRADE_STAGES),$(eval LP_SCRIPT_$(word 1,$(subst :, ,$(stage))) = \
   $$(GRADE_SCRIPT_$(word 1,$(subst :, ,$(stage))))))
 LP_SCRIPT_grt := $(LP)/global_route.tcl $(GRADE_SCRIPT_grt)
+LP_SCRIPT_eco := $(LP)/eco.tcl $(GRADE_SCRIPT_eco)
 
 $(call derived_stages,LP,lp,$(LP_STAMPS))
 

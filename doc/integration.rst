@@ -748,6 +748,14 @@ stand-alone SDCs of 4.0 in place of 3.0's (``make views RELEASE=4.0``, into
 new, so the ATPG patterns must be generated from the 4.0 netlist. The chip's
 power budget for the block falls to the figure below.
 
+In 4.0 a bank answers a read of its macro's previous address from the
+capture register, unless port B has written that word since. A scan shift
+leaves the flag and the held address in any state, so functional operation
+after scan must begin with ``core_rst_n`` asserted, or a read can be served
+the word of another address. 3.0 needs this reset too, because shift leaves
+the rest of the control state random, but in 4.0 read data depends on it as
+well. The macros' contents are not touched by shift.
+
 What the chip need not change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
