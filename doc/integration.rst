@@ -734,8 +734,9 @@ Release 4.0
 
 Release 4.0 is release 3.0 at lower power (the specification, Release 4.0).
 The sampler reads a macro only where a footprint texel of a weighted level
-lies in it, and holds the coarse operands where the level fraction is zero.
-Every port behaves as in 3.0 at every core edge. The outline, the pins, the
+lies in it, holds the coarse operands where the level fraction is zero, and
+serves a repeated read of a macro from the bank's capture register. Every
+port behaves as in 3.0 at every core edge. The outline, the pins, the
 pin order, the supply straps and the macro arrangement are 3.0's, and the
 block is implemented again from synthesis.
 
@@ -768,28 +769,30 @@ What the chip need not change
 Clocks and views of 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree of 4.0 is built anew by 3.0's scripts and settings. Its insertion,
-measured as for 3.0, is below. The macro branch leads the ``core_clk``
-registers by 0.31 to 0.38 ns at the slow corner.
+The tree of 4.0 is built anew by 3.0's scripts and settings. Its mean
+insertion, measured as for 3.0 on the final database of run r27, is below.
+The macro branch leads the ``core_clk`` registers by 0.39 to 0.44 ns at the
+slow corner. Each scan chain holds 585 or 586 flip-flops (4,685 over eight).
 
-==========  ======  =====================================
-clock       corner  4.0, mean (first, last)
-==========  ======  =====================================
-core_clk    slow    2.423 ns (2.305, 2.511)
-aclk        slow    2.252 ns (2.246, 2.257)
-core_clk    fast    1.027 ns (0.972, 1.080)
-aclk        fast    0.950 ns (0.946, 0.953)
-==========  ======  =====================================
+==========  ======  ===========
+clock       corner  4.0, mean
+==========  ======  ===========
+core_clk    slow    2.372 ns
+aclk        slow    2.291 ns
+core_clk    fast    1.009 ns
+aclk        fast    0.971 ns
+==========  ======  ===========
 
 The stand-alone SDCs of 4.0 count the port budgets from
-``u_filter.fine_row[15]$_DFF_PN0_/CLK`` for ``core_clk`` and
-``u_regs.axi_rdata[18]$_DFFE_PN0P_/CLK`` for ``aclk``, within 1.27 ps of the
+``u_writer0.l0_offset[6]$_DFF_PN0_/CLK`` for ``core_clk`` and
+``u_regs.axi_rdata[6]$_DFFE_PN0P_/CLK`` for ``aclk``, within 0.90 ps of the
 mean register arrival at every corner. ``make views RELEASE=4.0`` passed all
-five checks in run r24. The models agree with the final database within
-0.23 ps, the stand-alone SDCs with the sign-off SDCs within 1.33 ps, and the
-access test routed 407 of 407 nets. With the assumed chip grid, the static IR
-drop at the 375 ``VDD`` and 390 ``VSS`` feed points is 0.13% on the worst rail
-at 79.4 mW.
+five checks on the final database of run r27. The models agree with the
+final database within 0.23 ps, the stand-alone SDCs with the sign-off SDCs
+within 0.80 ps, and the access test routed 407 of 407 nets. The abstract and
+the pin-order file are identical byte for byte to those of ``make views
+RELEASE=3.0``. With the assumed chip grid, the static IR drop at the 375
+``VDD`` and 390 ``VSS`` feed points is 0.10% on the worst rail at 71.7 mW.
 
 Power figures
 ~~~~~~~~~~~~~
@@ -798,9 +801,10 @@ Sign-off's power check weighs each macro access by the product of its
 enables' duties as if they were independent. Port A of 4.0 has its read
 enable tied high, so its reads are weighed exactly. Port B keeps the enables
 of every earlier release, and its writes are weighed at about 62% of their
-true rate, so the Liberty energy of the writes is about 9 mW above the
-sign-off figure in 4.0 as in 3.0 (runs r22 and r24). A chip budget should
-allow for it.
+true rate. With each macro state counted on the workload, 4.0 draws
+80.80 mW where sign-off gives 71.67 mW, and 3.0 102.70 mW where sign-off
+gives 93.04 mW (runs r26 and r27). The chip's budget for the block should
+take the counted figure.
 
 Not checked
 -----------

@@ -1606,3 +1606,25 @@ address.
 4.0 is built again from synthesis with both patches, with 3.0's outline,
 pins and grid and the first attempt's settings, and judged at global routing
 with the workload's activity before detailed routing.
+
+Result of the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held word met the goal with the states counted, so the third attempt was
+not needed (run r27):
+
+=====================  ==========  ==========  ==========  ==========
+mW                     first       second      measured    estimate
+=====================  ==========  ==========  ==========  ==========
+at global routing      80.14       72.45       -7.69       -7.75
+sign-off               79.36       71.67       -7.69
+macros' states         88.49       80.80       -7.69
+counted
+=====================  ==========  ==========  ==========  ==========
+
+Port A reads 3.34 words a sample. Two settings changed on the way. Global
+routing now keeps a Metal3 reserve of 0.1, because 0.2 left two gcells one
+track over in the channel between bank 0's macros. The ECO stage adds a
+round for slew, because a size-1 writer gate drove a 530 um wire at 2.71 ns
+against the limit of 2.51 ns, under its capacitance limit. Setup closes at
++0.157 ns and the macro lead is 0.388 ns at its least.

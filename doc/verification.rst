@@ -705,39 +705,61 @@ Release 4.0
 -----------
 
 Release 4.0 runs the bench of release 1.1 unchanged, on 3.0's copy of the
-sources with ``lp/power.patch``. The patch adds two checks to the RTL, which
-run in every Verilator simulation of it: ``footprint_addr`` checks that every
-texel the gather will select lies in a bank whose read is enabled, and
-``level_blend`` that a zero fraction gives the fine value.
+sources with ``lp/power.patch`` and ``lp/read_reuse.patch``. The first patch
+adds two checks to the RTL, which run in every Verilator simulation of it:
+``footprint_addr`` checks that every texel the gather will select lies in a
+bank whose read is enabled, and ``level_blend`` that a zero fraction gives
+the fine value. The second makes a bank serve a read of its macro's previous
+address from the capture register. No test of the locked bench reads a held
+word again after port B rewrites it, so a bank-level testbench of our own
+(``lp/held_word``) checks every read against a shadow of each macro.
 
 =====================================  ==============================  ======
 check                                  result                          run
 =====================================  ==============================  ======
-bench, twelve runs, RTL                every run passes, the workload  r24
+bench, twelve runs, RTL                every run passes, the workload  r27
                                        figures equal 1.1's (100%,
                                        0 stalls, latency 12, 0 load
                                        stalls, 18,738 cycles)
-coverage                               100% of lines and branches      r24
-mutants                                26 of 30 and 19 of 20, 3.0's    r24
-                                       survivors
-gate-level runs, synthesized and       every run passes                r24
+coverage                               100% of lines (698) and         r27
+                                       branches (269)
+mutants                                26 of 30 and 18 of 20, 3.0's    r27
+                                       survivors and ``held_valid``
+                                       inverted
+gate-level runs, synthesized and       every run passes                r27
 final netlist
-RTL against 4.0's netlist              passes, 346 of 16,505 compare   r24
+RTL against 4.0's netlist              passes, 348 of 16,745 compare   r27
                                        points on random simulation
-four-state reset check, Icarus         passes, 870 domain-cycles       r23
-proofs, Yosys (``make lp-proof``)      the read rule and the blend at  r23
-                                       a zero fraction, for every
-                                       input and register state
+four-state reset check, Icarus         passes, 870 domain-cycles       r27
+proofs, Yosys (``make lp-proof``)      the read rule and the blend at  r23,
+                                       a zero fraction, for every      r27
+                                       input and register state; the
+                                       held word equals the macro's
+                                       word, by induction
+held word, bank level                  47,751 reads checked, 28,536    r27
+(``make lp-held-word``)                repeats of the last address,
+                                       491 reads after a rewrite of
+                                       the held word, 40 scan entries
+                                       each followed by a reset
 3.0 against 4.0 (``make lp-compare``)  every test: output ports equal  r23
                                        at every core edge, port B
                                        equal, 4.0's port-A reads a
-                                       subset of 3.0's (97,502 of
+                                       subset of 3.0's (61,619 of
                                        147,568 on the workload)
-broken copies (``make lp-faults``)     seven breaks, each fails the    r23
+broken copies (``make lp-faults``)     eight breaks, each fails the    r27
                                        comparison or a proof
 =====================================  ==============================  ======
 
-No bench fault and no new surviving mutant was found. Six of the seven
-broken copies also fail the bench. The seventh reads the coarse macro at a
-zero fraction, which changes no result, and only the subset check of the
-comparison catches it.
+No bench fault was found. Six of the eight broken copies also fail the
+bench. The seventh reads the coarse macro at a zero fraction, which changes
+no result, and only the subset check of the comparison catches it. The
+eighth keeps a held word across a port-B write, and only the proof catches
+it among these checks. The held-word testbench fails on it with 1,152 wrong
+reads, on an inverted held-valid flag with 444, and on a dropped address
+compare with 41,047 (run r27).
+
+One new mutant survives sign-off's draw on 4.0's sources: ``held_valid``
+inverted in one bank's macro, for the same reason as the eighth break. The
+control draw catches 18 of 20 (3.0: 19 of 20), against a bar of 14. The
+testbench is locked, so the mutant stands in ``signoff/pending`` with the
+held-word testbench as its failing case.

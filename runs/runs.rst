@@ -288,6 +288,18 @@ that the stage was not reached, so the figure does not exist yet.
        final databases identical to r21's and r24's; 4.0 at 88.49 mW with
        the counted macro states (sign-off: 79.36), 0.49 over the goal
 
+   * - r27
+     - df6afb1
+     - release 4.0, second attempt (the held word) to GDS, sign-off with
+       ``--record``
+     - +0.157
+     - 0
+     - +0.109 (worst mode and corner)
+     - 0 (2 with a Metal3 reserve of 0.2)
+     - 0 (router and KLayout deck)
+     - 651,108; 71.67 mW by sign-off, 80.80 mW with the macros' states
+       counted (goal 88.0); SIGNOFF PASS, all five project scripts pass
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -311,8 +323,9 @@ release 4.0's attempt through global routing with its estimate and routing setti
 ``r24_low_power_signoff.rst`` its sign-off, views and CI, and ``r25_five_configurations.rst``
 the five configurations signed off side by side and 4.0 rebuilt in a clean clone, and
 ``r26_from_empty.rst`` all five levels built and signed off from an empty build folder, with the
-macros' clock-pin states counted on the workload.
+macros' clock-pin states counted on the workload. ``r27_held_word.rst`` covers release 4.0's second attempt, the
+held word, from its estimate to its sign-off.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
 ``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12,
 and ``grade125.png``, the layout of release 2.0, from r16, ``compact.png``, the layout of
-release 3.0, from r21, and ``low_power.png``, the layout of release 4.0, from r24.
+release 3.0, from r21, and ``low_power.png``, the layout of release 4.0, from r27.

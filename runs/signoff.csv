@@ -72,15 +72,15 @@ tupelo_mip_lp,bench_load_stall_cycles,0
 tupelo_mip_lp,bench_max_latency_cycles,12
 tupelo_mip_lp,bench_sample_rate_pct,100
 tupelo_mip_lp,bench_stall_cycles,0
-tupelo_mip_lp,cell_area_um2,641096
+tupelo_mip_lp,cell_area_um2,651108
 tupelo_mip_lp,core_area_um2,2.91521e+06
 tupelo_mip_lp,die_area_um2,2.98975e+06
 tupelo_mip_lp,excepted_endpoints,0
 tupelo_mip_lp,exceptions,4
-tupelo_mip_lp,hold_slack_ns,0.073969
+tupelo_mip_lp,hold_slack_ns,0.109149
 tupelo_mip_lp,period_ns,8.695
-tupelo_mip_lp,power_mw,79.3567
-tupelo_mip_lp,setup_slack_ns,0.109936
-tupelo_mip_lp,synth_cells,39576
-tupelo_mip_lp,timed_endpoints,28658
-tupelo_mip_lp,wire_length_um,2.28918e+06
+tupelo_mip_lp,power_mw,71.6676
+tupelo_mip_lp,setup_slack_ns,0.157296
+tupelo_mip_lp,synth_cells,40170
+tupelo_mip_lp,timed_endpoints,29152
+tupelo_mip_lp,wire_length_um,2.27608e+06

@@ -9,8 +9,9 @@ levels from tile to tile), and answers one trilinear sample per cycle at
 AXI4-Lite register bank on a synchronous 57.5 MHz clock. Release 2.0 is a
 125 MHz grade of the same function in the same outline and pins, release
 3.0 the same function at 115 MHz in a compact outline of 2.99 mm2, and
-release 4.0 release 3.0 at 79.4 mW on the sustained workload in place of
-93.0 mW.
+release 4.0 release 3.0 at 80.8 mW on the sustained workload in place of
+102.7 mW, with the macros' accesses counted (71.7 and 93.0 mW by sign-off's
+power check).
 
 ![Routed layout: eight macros in two columns, filter spine in the middle](runs/routed.png)
 
@@ -20,40 +21,53 @@ release 4.0 release 3.0 at 79.4 mW on the sustained workload in place of
 | 1.1 | dd31850 | the five event counters clear on a write to their address, made as an ECO on 1.0's routed database | r12 |
 | 2.0 | f3982f3 | 1.1's function at 125 MHz (core_clk 8.0 ns, aclk 16.0 ns), implemented again from synthesis in 1.0's outline, pins, grid and macro placement | r16, again in r17 and r21 |
 | 3.0 | 8461b38 | 1.1's function at 115 MHz in an outline of 1929.12 x 1549.80 um (2,989,750 um2), implemented again from synthesis with 1.0's pins, pin order and macro arrangement | r21 |
-| 4.0 | 02e422d | 3.0 at lower power: a macro is read only where a footprint texel of a weighted level lies in it, and the coarse operands hold at a zero level fraction; implemented again from synthesis in 3.0's outline, pins and grid | r24 |
+| 4.0 | df6afb1 | 3.0 at lower power: a macro is read only where a footprint texel of a weighted level lies in it, the coarse operands hold at a zero level fraction, and a bank serves a repeated read from its capture register; implemented again from synthesis in 3.0's outline, pins and grid | r27 (first attempt, 02e422d: r24) |
 
-**Release 4.0** is commit 02e422d, signed off by run r24. It is release 3.0
-at 79.36 mW on the sustained workload at the typical corner, against 93.04 mW
-and a goal of at most 88.0 mW. The breakdown of 3.0's power (r22) put a third
-of it in the macros' read port, and a third of those reads fetched words that
-no result uses: the coarse level at a zero level fraction, and the bank of the
-other parity at a clamped edge. 4.0's sources are 3.0's copy with
-`lp/power.patch`, which reads a macro only where a footprint texel of a
-weighted level lies in it (5.29 reads a sample in place of 8), holds the
-coarse coordinates, operands and lerp registers at a zero fraction, and ties
-port A's read enable high. Every port behaves as in 3.0 at every core edge
-(`make lp-compare`), and Yosys proves that no result depends on a skipped
-word where the skip is decided (`make lp-proof`). It runs 3.0's stage scripts
-and settings but for an 80 um keep-out at the channel mouths and a Metal3
-reserve of 0.2 in global routing (`lp/settings.mk`, `lp/global_route.tcl`),
-which run r23 found necessary. The plan is the specification's Release 4.0
-section, and its review is in `doc/design_review.rst` (P1 to P12). In r24,
-`make lp-signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** (31 passed) and
-wrote 4.0's rows of `runs/signoff.csv`, and its four project scripts passed.
-The frozen check holds the ports, pins, pin order and outline to 3.0's routed
-database, and `make views RELEASE=4.0` built views whose abstract and
-pin-order file equal 3.0's byte for byte. `signoff run
-signoff/tupelo_mip_lp.toml --release` passed on the same build (32 passed,
-the kit's extra DRC rules left out at this size as in 1.1 to 3.0). `make
-lp-signoff` builds and signs off 4.0 alone. The layout is in `runs/low_power.png`.
+**Release 4.0** is commit df6afb1, signed off by run r27. It is release 3.0
+at 71.67 mW on the sustained workload at the typical corner by sign-off's
+power check (3.0: 93.04 mW), and at 80.80 mW with the macros' clock-pin
+states counted on the same workload (3.0: 102.70 mW), against a goal of at
+most 88.0 mW. Sign-off's power run weighs each state of a macro's clock pin
+by the product of its enables' duties, so port-B writes count at about 62%
+of their rate in every release. `make lp-access-energy` counts the states
+and stands in for the goal, and the item stays in `signoff/pending` with a
+'tool:' reason. The breakdown of 3.0's power (r22) put a third of it in the
+macros' read port. 4.0's sources are 3.0's copy with two patches.
+`lp/power.patch` reads a macro only where a footprint texel of a weighted
+level lies in it (5.29 reads a sample in place of 8), holds the coarse
+coordinates, operands and lerp registers at a zero fraction, and ties port
+A's read enable high. That first attempt gave 79.36 mW by sign-off (r24),
+but 88.49 mW counted (r26), 0.49 mW over the goal. `lp/read_reuse.patch`
+then lets a bank serve a read of its macro's previous address from the
+capture register unless port B has written that word since, which skips
+36.8% of the remaining reads (3.34 a sample). Every port behaves as in 3.0
+at every core edge (`make lp-compare`), Yosys proves that no result depends
+on a skipped word and that a held word equals the macro's (`make lp-proof`),
+and a bank-level testbench checks every read against a shadow of the macros
+(`make lp-held-word`). It runs 3.0's stage scripts and settings but for an
+80 um keep-out at the channel mouths, a Metal3 reserve of 0.1 in global
+routing, and an ECO round that buffers drivers near the slew limit
+(`lp/settings.mk`, `lp/global_route.tcl`, `lp/eco.tcl`). The plan is the
+specification's Release 4.0 section, and its reviews are in
+`doc/design_review.rst` (P1 to P12, Q1 to Q4). In r27, `make lp-signoff
+SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** (31 passed) and wrote 4.0's
+rows of `runs/signoff.csv`, and its five project scripts passed. The frozen
+check holds the ports, pins, pin order and outline to 3.0's routed database,
+and `make views RELEASE=4.0` built views whose abstract and pin-order file
+equal 3.0's byte for byte. `signoff run signoff/tupelo_mip_lp.toml --release`
+passed on the same build (32 passed, the kit's extra DRC rules left out at
+this size as in 1.1 to 3.0). `make lp-signoff` builds and signs off 4.0 alone. The layout is in
+`runs/low_power.png`. After scan, functional operation must begin with a
+reset (the integration notes, Release 4.0).
 
-| power on the sustained workload, mW (typical corner) | 3.0 (r21) | 4.0 (r24) |
-|---|---|---|
-| macros | 48.38 | 37.92 |
-| sequential | 20.20 | 18.71 |
-| clock network | 11.33 | 11.02 |
-| combinational | 13.13 | 11.71 |
-| total | 93.04 | 79.36 |
+| power on the sustained workload, mW (typical corner) | 3.0 (r21) | 4.0, first attempt (r24) | 4.0 (r27) |
+|---|---|---|---|
+| macros | 48.38 | 37.92 | 30.08 |
+| sequential | 20.20 | 18.71 | 18.86 |
+| clock network | 11.33 | 11.02 | 11.06 |
+| combinational | 13.13 | 11.71 | 11.67 |
+| total, sign-off's power check | 93.04 | 79.36 | 71.67 |
+| total with the macros' states counted (r26, r27) | 102.70 | 88.49 | 80.80 |
 
 **Release 3.0** is commit 8461b38, signed off by run r21. Its sources are
 1.1's patched copy, synthesized again with 1.0's settings, and its
@@ -122,35 +136,35 @@ at RTL freeze and is stated in the floorplan: die 2106.24 x 1689.66 um (core
 
 ## Targets and results
 
-| target (the specification's) | 1.0 (r11, 4e4c8b3) | 1.1 (r12, dd31850) | 2.0 (r16, f3982f3) | 3.0 (r21, 8461b38) | 4.0 (r24, 02e422d) |
+| target (the specification's) | 1.0 (r11, 4e4c8b3) | 1.1 (r12, dd31850) | 2.0 (r16, f3982f3) | 3.0 (r21, 8461b38) | 4.0 (r27, df6afb1) |
 |---|---|---|---|---|---|
 | core_clk and aclk periods | 8.695 and 17.39 ns | 8.695 and 17.39 ns | 8.0 and 16.0 ns | 8.695 and 17.39 ns | 8.695 and 17.39 ns |
 | one sample per cycle while a tile is resident | 100% (`bench_sample_rate_pct`), 64 tiles | 100% | 100% | 100% | 100% |
 | no request stall on the sustained workload | 0 cycles | 0 cycles | 0 cycles | 0 cycles | 0 cycles |
 | latency at most 13 cycles with the result port ready | 12 | 12 | 12 | 12 | 12 |
 | no load stall at one tile every 288 cycles | 0 cycles | 0 cycles | 0 cycles | 0 cycles | 0 cycles |
-| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (r01, 0d4d038), 30,238 at sign-off | 30,566 at sign-off | 30,747 at sign-off | 30,826 at sign-off | 30,771 at sign-off |
+| about 31,000 cells, `WEIGHT_BITS` 7 to 9 | 30,465 logic cells at 8 bits (r01, 0d4d038), 30,238 at sign-off | 30,566 at sign-off | 30,747 at sign-off | 30,826 at sign-off | 31,255 at sign-off (first attempt: 30,771) |
 | 48% starting utilization, 1.25:1, long edge at the bottom | 48.5%, die area goal passed | the same outline, die area goal passed | the same outline, 48.5%, die area goal passed | its own outline, 58.0% (57.5% without ties), die area goal of at most 3.0 mm2 passed | 3.0's outline, 58.0%, die area goal passed |
-| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | +0.433 ns | +0.058 ns at 8.0 ns | +0.483 ns | +0.110 ns |
-| hold at the slow and fast corners | +0.110 ns, worst mode and corner | +0.109 ns | +0.110 ns | +0.111 ns | +0.074 ns |
+| setup at the slow corner with OCV, both domains | +0.434 ns, extracted, worst mode | +0.433 ns | +0.058 ns at 8.0 ns | +0.483 ns | +0.157 ns |
+| hold at the slow and fast corners | +0.110 ns, worst mode and corner | +0.109 ns | +0.110 ns | +0.111 ns | +0.109 ns |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed so; 0 router markers; grid check passes | the same | the same | the same | the same |
-| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | 0.145% worst rail at 93.4 mW | 0.161% worst rail at 102.1 mW (125 MHz) | 0.13% worst rail at 93.0 mW | 0.13% worst rail at 79.4 mW |
+| static IR drop at most 3% per rail | 0.140% (VDD), 0.145% (VSS) at 93.4 mW | 0.145% worst rail at 93.4 mW | 0.161% worst rail at 102.1 mW (125 MHz) | 0.13% worst rail at 93.0 mW | 0.10% worst rail at 71.7 mW |
 | DRC and LVS clean | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes |
-| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | 66 ps, no pin over | 83 ps, no pin over | 77 ps, no pin over | 89 ps, no pin over |
-| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,605 flops, SCAN PASS |
-| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins, and Release 2.0) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | 0.286 ns slow, 0.170 ns fast | 0.287 ns slow, 0.131 ns fast | 0.199 ns slow, 0.111 ns fast | 0.206 ns slow, 0.108 ns fast |
+| clock-pin slew, capacitance, fanout | 66 ps (150), no pin over | 66 ps, no pin over | 83 ps, no pin over | 77 ps, no pin over | 93 ps, no pin over |
+| scan: eight chains, shift through every chain | 8 chains, 4,583 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,589 flops, SCAN PASS | 8 chains, 4,685 flops, SCAN PASS |
+| core_clk register spread at most 0.3 ns (the specification, Main sizes and margins, and Release 2.0) | 0.287 ns slow, 0.170 ns fast at sign-off's corner capacitance | 0.286 ns slow, 0.170 ns fast | 0.287 ns slow, 0.131 ns fast | 0.199 ns slow, 0.111 ns fast | 0.184 ns slow, 0.105 ns fast |
 | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order | built and checked (`make views RELEASE=1.0`) | built and checked (`make views`) | built and checked (`make views RELEASE=2.0`) | built and checked (`make views RELEASE=3.0`) | built and checked (`make views RELEASE=4.0`), LEF and pin order equal 3.0's |
 | 1.1: cells added at most 240 (the specification, Release 1.1, Gate-level change) | | 215 | | | |
 | 1.1: nets rerouted at most 500 | | 474 | | | |
 | 1.1: no released cell moved, resized or removed; ports, pins, order, outline, placement and clock tree kept | | 0, 0, 0; frozen check passes | | | |
 | 2.0: macro lead at least 0.45 ns at 8.0 ns (the specification, Release 2.0) | | | 0.492 to 0.574 ns slow | | |
-| routed wire length | 2.259 m | 2.269 m | 2.277 m | 2.260 m | 2.289 m |
+| routed wire length | 2.259 m | 2.269 m | 2.277 m | 2.260 m | 2.276 m |
 | 3.0: die area at most 3.0 mm2, 1.25:1, long edge at the bottom (the specification, Release 3.0) | | | | 2,989,750 um2, core 1.2500:1, `make compact-check-floorplan` passes | 2,989,750 um2, `make lp-check-floorplan` passes |
-| 4.0: power at most 88.0 mW on the sustained workload, typical corner (the specification, Release 4.0) | | | | 93.04 mW (102.70 with the macros' states counted, r26) | 79.36 mW by sign-off; 88.49 mW with the macros' states counted (r26), **0.49 mW over, in `signoff/pending`** |
+| 4.0: power at most 88.0 mW on the sustained workload, typical corner (the specification, Release 4.0) | | | | 93.04 mW (102.70 with the macros' states counted, r26) | 71.67 mW by sign-off; 80.80 mW with the macros' states counted (`make lp-access-energy`), which stands in for sign-off's figure (`signoff/pending`, 'tool:') |
 | 4.0: ports, pins, pin order and outline of 3.0 | | | | | frozen check passes; LEF and pin-order file identical |
 
 Coverage by the bench is 100% of lines and branches in every release, and the
-mutant bars are met (26 of 30 over all modules, 19 of 20 in control logic). The project's clock check (`make check-clocks`, on the extracted final
+mutant bars are met (26 of 30 over all modules, 19 of 20 in control logic, 18 of 20 in 4.0 with the held word). The project's clock check (`make check-clocks`, on the extracted final
 database, with the capacitance scaled per corner as sign-off scales it) also
 meets the core_clk to aclk offset target of 0.2 ns (-0.029 and -0.034 ns) and
 the plan's macro lead of 0.3 to 0.7 ns (0.53 to 0.56 ns). Each clock gate
@@ -194,9 +208,9 @@ and what it need not (pins, outline, floorplan, supply straps).
 
 ## Open points
 
-Every target in the table is met but release 4.0's power with the macros'
-states counted (r26), which stands in `signoff/pending`. These points remain
-open:
+Every target in the table is met. Release 4.0's power goal is judged by the
+project's count of the macros' states, which stands in `signoff/pending` for
+sign-off's power figure with a 'tool:' reason. These points remain open:
 
 - Release 1.1: the reference netlist for equivalence is release 1.0's
   synthesis with the changed cones taken from a resynthesis of the patched
@@ -222,36 +236,49 @@ open:
   proofs are bounded by CPU time, and so did the three configurations signed
   off side by side in r17 and the four in r21. The earlier run's cause is
   still not known.
-- Release 4.0 at commit 94259ed misses its power goal by 0.49 mW when the
-  macros' accesses are counted. Sign-off's power run weighs each state of a
-  macro's clock pin by the product of its enables' duties as if they were
-  independent, so port-B writes (MEN, WEN and REN all in one state) count at
-  about 62% of their rate in every release. `make lp-access-energy` counts
-  each port's state at every edge of the same workload and takes each
-  state's energy from the macro's Liberty: 4.0 draws 88.49 mW where sign-off
-  gives 79.36 mW, and 3.0 102.70 mW where sign-off gives 93.04 mW (r26).
-  Sign-off's own figure passes the locked limit; the counted one stands in
-  `signoff/pending` with a 'tool:' reason, and `make signoff` and `make
-  lp-signoff` exit with status 1 on it. This is the first of the release's
-  attempts at the goal.
+- Release 4.0's power goal rests on the project's count, not on sign-off's
+  figure. Sign-off's power run weighs each state of a macro's clock pin by
+  the product of its enables' duties as if they were independent, so
+  port-B writes (MEN, WEN and REN all in one state) count at about 62% of
+  their rate in every release, about 9 mW below the macros' Liberty energy.
+  `make lp-access-energy` counts each port's state at every edge of the same
+  workload and takes each state's energy from the macro's Liberty (r26). The
+  first attempt passed sign-off at 79.36 mW but drew 88.49 mW counted, so the
+  held word followed. 4.0 now draws 80.80 mW counted and 71.67 mW by
+  sign-off (r27). The item stays in `signoff/pending` with a 'tool:' reason.
+- Release 4.0: one mutant of the held word survives sign-off's draw
+  (`held_valid` inverted), because no test of the locked testbench reads a
+  held word again after port B rewrites it. The proof and
+  `make lp-held-word` catch it, and it stands in `signoff/pending`. A
+  mutant that stops the skip changes no output, and no test can catch it.
+- Release 4.0: a scan shift leaves a bank's held address and flag in any
+  state, so functional operation after scan must begin with a reset. The
+  held-word testbench checks this with a reset after each of its 40 scan
+  entries. The proof ties `scan_en` low.
 - `make -j2 signoff` in a clean clone of commit 94259ed, from an empty build
   folder, rebuilt all five levels and signed them off in 2 h 26 min 31 s
   (r26): SIGNOFF PASS on all five configurations, all seventeen project
   scripts passed, and all five final databases are identical to r21's
-  (1.0 to 3.0) and r24's (4.0).
-- Release 4.0: setup closes at +0.110 ns (3.0: +0.483 ns), and the macro
-  lead is 0.309 ns at its least, 9 ps above the plan's floor of 0.3 ns,
-  because the macro branch arrives at 2.06 ns against the registers' 2.42 ns.
-  The hold at the worst mode and corner is +0.074 ns.
+  (1.0 to 3.0) and r24's (4.0's first attempt).
+- Release 4.0: setup closes at +0.157 ns (3.0: +0.483 ns), and the macro
+  lead is 0.388 ns at its least at the slow corner against the plan's floor
+  of 0.3 ns. The hold at the worst mode and corner is +0.109 ns.
 - Release 4.0: its floorplan keeps 3.0's outline, macros, pins and grid, but
   its channel-mouth keep-out is 80 um and global routing keeps a Metal3
-  reserve of 0.2 (3.0: 40 um and 0.3). With 3.0's figures the placement
+  reserve of 0.1 (3.0: 40 um and 0.3). With 3.0's figures the placement
   packed the band below the left macro column and global routing kept one to
-  99 gcells over (r23). Only these settings were tried, one after the other.
-- Release 4.0: the equivalence check leaves 346 of 16,505 compare points to
+  99 gcells over (r23), and with the held word a reserve of 0.2 left two
+  gcells over in a channel (r27). Only these settings were tried, one after
+  the other.
+- Release 4.0: the released ECO rounds repair capacitance, not slew, so 4.0's
+  ECO stage adds a round that buffers each driver above 95% of the slew
+  limit. It buffered one gate on a 530 um wire (r27). The other releases
+  keep the released stage.
+- Release 4.0: the equivalence check leaves 348 of 16,745 compare points to
   random simulation, among them the filter's coarse lerp registers. The
-  proofs cover the read rule and the blend at a zero fraction, and
-  `make lp-compare` covers the rest end to end on the bench's tests only.
+  proofs cover the read rule, the blend at a zero fraction and the held
+  word, and `make lp-compare` covers the rest end to end on the bench's
+  tests only.
 - Release 4.0: the pre-route estimate (`make lp-estimate`) gives the read
   data behind the macros no activity, about 0.6 mW low on 3.0's final
   database, and its global-routing parasitics read about 1.8% high. It
@@ -343,7 +370,7 @@ the lanes of 1.1, 2.0, 3.0 and 4.0 read it.
 | 1.0 | the generated vectors against the model, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the flow through detailed placement with its floorplan and scan checks, and `signoff run --early` on the placed database |
 | 1.1 | `signoff run --only lock,design,bench,coverage,mutants` on the patched copy |
 | 2.0 | its sources, the bench at 8.0 ns (`--only lock,design,bench`), the flow through global placement with the floorplan and scan checks, and `signoff run --early` on that placement |
-| 3.0 and 4.0 | the sources of both, both benches (`--only lock,design,bench`), 4.0's four-state check, proofs and comparison with 3.0 on every test, then each flow through global placement with the floorplan and scan checks of the compact outline, and `signoff run --early` on each placement |
+| 3.0 and 4.0 | the sources of both, both benches (`--only lock,design,bench`), 4.0's four-state check, proofs, held-word testbench and comparison with 3.0 on every test, then each flow through global placement with the floorplan and scan checks of the compact outline, and `signoff run --early` on each placement |
 
 The flow stages pin eight threads, so the flows take turns beside the mutant
 runs (`-j 4` for 1.0, `-j 3` for 1.1), and a flow step's time includes its
@@ -373,7 +400,7 @@ the longest at 696 s (r24).
 | `lp-sources`, `lp-synth`, `lp-floorplan` to `lp-final`, `lp` | release 4.0: 3.0's copy with `lp/power.patch` and `lp/read_reuse.patch`, its synthesis and each flow stage into `build/lp`, with `lp/settings.mk`; `LP_TRIAL=<name>` runs the stages after synthesis in a trial folder |
 | `lp-signoff`, `lp-paths`, `lp-ci-flow`, `lp-early`, `lp-power-sources` | 4.0's sign-off and project scripts alone, its path classes, placement checks and feed points |
 | `lp-estimate`, `lp-breakdown`, `lp-access-energy`, `lp-proof`, `lp-held-word`, `lp-compare`, `lp-faults` | the workload's power on a globally routed database (`ESTIMATE_ODB`), the breakdown of a sign-off run's power (`BREAKDOWN_RUN`), the macros' clock-pin energy with each enable state counted on the workload against the power goal (`ENERGY_SOURCE`, `ENERGY_RUN`, `ENERGY_LIMITS` for another release), the proofs of the read rule and the held word, the bank-level testbench of the held word, the comparison of 3.0 and 4.0 on every test, and that comparison with the proofs on eight broken copies |
-| `signoff` | sign-off of the five configurations side by side, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-`, `grade-`, `compact-` and `lp-` forms, and the floorplan checks of 3.0 and 4.0; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `signoff` | sign-off of the five configurations side by side, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-`, `grade-`, `compact-` and `lp-` forms, the floorplan checks of 3.0 and 4.0, and `lp-access-energy`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
 | `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
 | `check-floorplan`, `early` | floorplan and scan targets, early sign-off |
