@@ -300,6 +300,19 @@ that the stage was not reached, so the figure does not exist yet.
      - 651,108; 71.67 mW by sign-off, 80.80 mW with the macros' states
        counted (goal 88.0); SIGNOFF PASS, all five project scripts pass
 
+   * - r28
+     - df6afb1, 9cd63c8
+     - ``make -j2 signoff`` in a clean clone from an empty build folder
+       (2 h 51 min 54 s, partly beside r27); CI in a fresh clone
+     - as r21 and r27
+     - 0
+     - as r21 and r27
+     - 0
+     - 0 (router and KLayout deck)
+     - SIGNOFF PASS on all five (4.0's after the record commit), all 18
+       project scripts pass; all five final databases identical to r21's
+       and r27's; CI 27 steps in 824 s
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -324,7 +337,9 @@ release 4.0's attempt through global routing with its estimate and routing setti
 the five configurations signed off side by side and 4.0 rebuilt in a clean clone, and
 ``r26_from_empty.rst`` all five levels built and signed off from an empty build folder, with the
 macros' clock-pin states counted on the workload. ``r27_held_word.rst`` covers release 4.0's second attempt, the
-held word, from its estimate to its sign-off.
+held word, from its estimate to its sign-off. ``r28_from_empty.rst`` covers all
+five levels built and signed off again from an empty build folder with the
+held word, and the CI run.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
 ``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12,
 and ``grade125.png``, the layout of release 2.0, from r16, ``compact.png``, the layout of

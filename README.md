@@ -255,11 +255,17 @@ sign-off's power figure with a 'tool:' reason. These points remain open:
   state, so functional operation after scan must begin with a reset. The
   held-word testbench checks this with a reset after each of its 40 scan
   entries. The proof ties `scan_en` low.
-- `make -j2 signoff` in a clean clone of commit 94259ed, from an empty build
-  folder, rebuilt all five levels and signed them off in 2 h 26 min 31 s
-  (r26): SIGNOFF PASS on all five configurations, all seventeen project
-  scripts passed, and all five final databases are identical to r21's
-  (1.0 to 3.0) and r24's (4.0's first attempt).
+- `make -j2 signoff` in a clean clone of commit df6afb1, from an empty build
+  folder, rebuilt all five levels in 2 h 51 min 54 s (r28), with 4.0's
+  sign-off of r27 beside it for the first hour. Its final databases are
+  identical to r21's (1.0 to 3.0) and r27's (4.0), the four earlier
+  configurations gave SIGNOFF PASS, and all eighteen project scripts passed.
+  4.0's record check failed, because df6afb1's `runs/signoff.csv` still held
+  the first attempt's figures. Commit 9cd63c8 wrote r27's figures and no
+  build input, and 4.0's sign-off in the same clone at 9cd63c8 then gave
+  SIGNOFF PASS (31 passed). The same run from empty at commit 94259ed (the first
+  attempt) passed every configuration in 2 h 26 min 31 s on an idle machine
+  (r26).
 - Release 4.0: setup closes at +0.157 ns (3.0: +0.483 ns), and the macro
   lead is 0.388 ns at its least at the slow corner against the plan's floor
   of 0.3 ns. The hold at the worst mode and corner is +0.109 ns.
@@ -378,9 +384,10 @@ wait for its turn. Each lane's steps and wall time are printed when all lanes
 have ended, then the count over every step and the whole wall time. A step
 left without its input by an earlier failure, and a lane that stops early,
 count as failed. `.ci/run` installs what it needs and calls it. In a fresh
-clone of commit c2f8c7a with an empty HOME, on a machine running nothing
-else, it passed all 26 steps in 697 s (11 min 37 s), the lane of 3.0 and 4.0
-the longest at 696 s (r24).
+clone of commit 9cd63c8 with an empty HOME it passed all 27 steps in 824 s
+(13 min 44 s), the lane of 3.0 and 4.0 the longest, with another run's
+project scripts beside it for 11 minutes (r28). On a machine running nothing
+else, commit c2f8c7a passed 26 steps in 697 s (r24).
 
 ## Make targets
 
