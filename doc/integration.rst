@@ -75,8 +75,8 @@ aresetn        aclk      The AXI slave and its registers reset, and pending
 
 The exact rules, including the first transfer after each reset ends, are in the
 specification (Clocks and resets) and in the interface specification (Ordering
-cases). With ``test_mode`` high the reset ports bypass their registers and reset
-the domains directly for the chip's scan tests.
+cases). In ``test_mode`` the reset port bypasses the sampling register and
+resets the domain at once, without a clock edge, for the chip's scan tests.
 
 AXI4-Lite
 ---------

@@ -5,8 +5,9 @@ The block has three valid/ready streams on the bottom edge (tile load, sample
 request, result) in ``core_clk``, an AXI4-Lite slave on the left edge in
 ``aclk``, and clocks, resets and scan on the left edge. A stream transfer takes
 place at a rising ``core_clk`` edge at which valid and ready are both high.
-Every stream port is registered at the pins, and every ready output comes from a
-flip-flop.
+A source may lower valid or change its data before the transfer. The block
+holds ``res_valid`` and ``res_data`` until the result transfers. Every stream
+port is registered at the pins, and every ready output comes from a flip-flop.
 
 Ports
 -----
@@ -99,56 +100,83 @@ The slave takes one write and one read at a time.
   ``axi_wready`` rise together for one cycle once both are valid and no write
   response is pending, so address and data transfer at the same edge W. A
   control register changes at W, under ``axi_wstrb``, and a counter clears at
-  W + 1/2. ``axi_bvalid`` rises after W and stays until ``axi_bready``.
+  W + 1/2. ``axi_bvalid`` rises just after W and stays until ``axi_bready``.
 * A read: ``axi_arready`` is high while no read response is pending. The read
   data is sampled at the edge at which the address transfers, and ``axi_rvalid``
-  rises after it and stays until ``axi_rready``.
+  rises just after that edge and stays until ``axi_rready``.
 
 Ordering cases
 --------------
 
-================================================  =======================================================================
-case                                              outcome
-================================================  =======================================================================
-request at the commit edge C                      it reads the old tile; requests after C read the new one
-last request before the tile is built             ``req_ready`` falls after it and rises after the commit edge
-last request while no next tile is loading        ``req_ready`` stays low until a tile is loaded, built and committed
-request while no tile is resident                 impossible: ``req_ready`` is low until the first commit
-quad after the 256th, before C + 4                impossible: ``load_ready`` is low from the 256th quad to C + 3
-write to LOD_BIAS or LEVEL_CLAMP at aclk edge W   a request that transfers at core edge E uses the new value if
-while requests are in flight                      E >= W - 2, the old one otherwise (the value is read in the lod stage)
-AXI read and write of one register at one edge    the read returns the old value
-counter read while counting                       the value counts every event up to the core edge before the address transfer
-counter write at W with an event at every edge    the counter is 0 after W + 1/2, and the event at W + 1/2 is lost. Every
-                                                  event from W + 1 on is counted, so the write clears exactly once
-counter write at W with no event at W + 1/2       the counter clears all the same
-counter read whose address transfers at W         the events up to W - 1/2, as for any read; the event at W is counted
-                                                  and then cleared, so the events at W and W + 1/2 reach no read
-counter read at W + 1                             0
-counter read at W + 2 or later                    the events from W + 1 on
-write to STATUS, LOD_BIAS, LEVEL_CLAMP or an      no counter changes, and STATUS stays read-only
-unmapped address
-core reset alone in mid-traffic                   transfers at the edge that samples ``core_rst_n`` low are discarded;
-                                                  readies and ``res_valid`` fall after it; results in flight are lost;
-                                                  every counter is 0 from that edge on
-counter write with ``core_rst_n`` sampled low     nothing happens: the counters are held at 0 and no clear is left
-at W and at W + 1/2                               pending
-counter write at W with ``core_rst_n`` first      the counter clears at W + 1, and an event at W + 1 is not counted
-sampled high at W + 1/2
-counter write at the edge that first samples      the counter clears at W + 1/2 as usual
-``core_rst_n`` high
-first transfer after the core reset ends          ``load_ready`` rises one edge after the edge that samples
-                                                  ``core_rst_n`` high; the first quad starts a tile with role 0
-AXI reset alone in mid-traffic                    the slave drops its pending responses and readies; bias and clamp
-                                                  return to 0 and 0x50 and the core uses them at once
-counter write at the edge that samples            discarded, as every write at that edge is, and the counter keeps
-``aresetn`` low                                   counting
-``aresetn`` sampled low at W + 1 or later,        the clear at W + 1/2 stands, and the counter counts on from W + 1
-after a counter write at W
-first transfer after the AXI reset ends           ``axi_arready`` rises one aclk edge after the edge that samples
-                                                  ``aresetn`` high; ``axi_awready``/``axi_wready`` follow the write rule
-both resets end at the same edge A (both first    no counter is cleared. The counters count from A + 1/2, so a load
-sampled high at ``aclk`` edge A)                  stall at A + 1/2, before ``load_ready`` rises, is counted
-result port held low                              results wait in the queue in order; ``req_ready`` falls when 13 are
-                                                  in flight or queued; nothing is dropped
-================================================  =======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - request at the commit edge C
+     - it reads the old tile; requests after C read the new one
+   * - last request before the tile is built
+     - ``req_ready`` falls after it and rises after the commit edge
+   * - last request while no next tile is loading
+     - ``req_ready`` stays low until a tile is loaded, built and committed
+   * - request while no tile is resident
+     - impossible: ``req_ready`` is low until the first commit
+   * - quad after the 256th, before C + 4
+     - impossible: ``load_ready`` is low from the 256th quad to C + 3
+   * - write to LOD_BIAS or LEVEL_CLAMP at aclk edge W while requests are in
+       flight
+     - a request that transfers at core edge E uses the new value if
+       E >= W - 2, counted in ``core_clk`` edges, the old one otherwise (the
+       value is read in the lod stage)
+   * - AXI read and write of one register at one edge
+     - the read returns the old value
+   * - counter read while counting
+     - the value counts every event up to the core edge before the address
+       transfer
+   * - counter write at W with an event at every edge
+     - the counter is 0 after W + 1/2, and the event at W + 1/2 is lost. Every
+       event from W + 1 on is counted, so the write clears exactly once
+   * - counter write at W with no event at W + 1/2
+     - the counter clears all the same
+   * - counter read whose address transfers at W
+     - the events up to W - 1/2, as for any read; the event at W is counted and
+       then cleared, so the events at W and W + 1/2 reach no read
+   * - counter read at W + 1
+     - 0
+   * - counter read at W + 2 or later
+     - the events from W + 1 on
+   * - write to STATUS, LOD_BIAS, LEVEL_CLAMP or an unmapped address
+     - no counter changes, and STATUS stays read-only
+   * - core reset alone in mid-traffic
+     - a quad or request that transfers at the sampling edge itself (the edge
+       that samples ``core_rst_n`` low) is discarded, and a result that
+       transfers there is delivered; readies and ``res_valid`` fall after it;
+       results in flight are lost; every counter is 0 from that edge on
+   * - counter write with ``core_rst_n`` sampled low at W and at W + 1/2
+     - nothing happens: the counters are held at 0 and no clear is left pending
+   * - counter write at W with ``core_rst_n`` first sampled high at W + 1/2
+     - the counter clears at W + 1, and an event at W + 1 is not counted
+   * - counter write at the edge that first samples ``core_rst_n`` high
+     - the counter clears at W + 1/2 as usual
+   * - first transfer after the core reset ends
+     - ``load_ready`` rises one edge after the edge that samples ``core_rst_n``
+       high; the first quad starts a tile with role 0
+   * - AXI reset alone in mid-traffic
+     - the slave drops its pending responses and readies; bias and clamp return
+       to 0 and 0x50 and the core uses them at once
+   * - counter write at the edge that samples ``aresetn`` low
+     - discarded, as every write at that edge is, and the counter keeps
+       counting
+   * - ``aresetn`` sampled low at W + 1 or later, after a counter write at W
+     - the clear at W + 1/2 stands, and the counter counts on from W + 1
+   * - first transfer after the AXI reset ends
+     - ``axi_arready`` rises one aclk edge after the edge that samples
+       ``aresetn`` high; ``axi_awready``/``axi_wready`` follow the write rule
+   * - both resets end at the same edge A (both first sampled high at ``aclk``
+       edge A)
+     - no counter is cleared. The counters count from A + 1/2, so a load stall
+       at A + 1/2, before ``load_ready`` rises, is counted
+   * - result port held low
+     - results wait in the queue in order; ``req_ready`` falls when 13 are in
+       flight or queued; nothing is dropped

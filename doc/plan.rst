@@ -271,10 +271,10 @@ Result queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A credit is taken when a request transfers at the port and returned when its
-result transfers. ``req_ready`` is registered and is high only if a tile is
-resident, no ``last`` request is waiting for the commit, and the requests in
-flight plus the results queued would stay within 13 after a transfer on the next
-edge. The result queue is 13 entries deep.
+result transfers. ``req_ready`` is registered and is high exactly when a tile
+is resident, no ``last`` request is waiting for the commit, and the requests in
+flight plus the results queued would stay within 13 after a transfer on the
+next edge. The result queue is 13 entries deep.
 
 Thirteen is both the least number of credits that sustains one request per
 cycle and the most that meets the 13-cycle limit (derived under Main sizes and
@@ -307,12 +307,14 @@ between them are timed as synchronous, with no exception. The core reads
 counters and status directly.
 
 Each reset is registered once in its own domain before it fans out. In
-``test_mode`` the reset port drives the registers directly.
+``test_mode`` the reset port bypasses the sampling register and resets the
+domain at once, without a clock edge.
 
 * ``core_rst_n`` low, sampled at a ``core_clk`` edge, puts the core domain in
   reset from just after that edge. No tile is resident, the pipeline, queue,
   credits, loader and counters clear, and ``load_ready``, ``req_ready`` and
-  ``res_valid`` are low. A transfer at the sampling edge itself is discarded.
+  ``res_valid`` are low. A quad or request that transfers at the sampling edge
+  itself is discarded, and a result that transfers there is delivered.
   The AXI registers keep their values and the slave keeps answering, with
   counters and status read as their reset values.
 * ``aresetn`` low, sampled at an ``aclk`` edge, resets the slave and its

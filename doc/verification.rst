@@ -96,9 +96,10 @@ request, the commit C and the role. The checks below run in every run.
 The bench's counts follow the register definitions of the interface
 specification, and a counter read is compared with the count up to the edge
 before the read address transfers. A write of bias or clamp at ``aclk`` edge
-W is taken to reach every request that transfers at an edge E >= W - 2. Each
-run has a watchdog of 20,000 core cycles. The workload instead gets 288 cycles
-for each of its tiles plus three more tile periods, about 19,300 cycles.
+W is taken to reach every request that transfers at an edge E >= W - 2,
+counted in ``core_clk`` edges. Each run has a watchdog of 20,000 core cycles.
+The workload instead gets 288 cycles for each of its tiles plus three more tile
+periods, about 19,300 cycles.
 
 SRAM model
 ----------
@@ -163,8 +164,9 @@ Test plan
        bias -24 and clamp 1..3; a read and a write offered in the first
        ``aclk`` cycle after the release
      - responses dropped; the dropped write never lands; results switch to
-       bias 0 and clamp 0..5 by the rule E >= W - 2; first read at the second
-       ``aclk`` edge; no core stall; ``SAMPLE_COUNT`` keeps counting
+       bias 0 and clamp 0..5 by the rule E >= W - 2 in ``core_clk`` edges;
+       first read at the second ``aclk`` edge; no core stall;
+       ``SAMPLE_COUNT`` keeps counting
      - AXI reset alone, first transfer after it
    * - ``backpressure``
      - requests at every edge; ``res_ready`` low for 1, 2 and so on up to 13
@@ -204,7 +206,7 @@ Test plan
        written under traffic
      - old value at the shared edge; counters against the bench's counts;
        ``STATUS`` while loading, with a ``last`` waiting and with a built
-       tile waiting; results by E >= W - 2
+       tile waiting; results by E >= W - 2 in ``core_clk`` edges
      - register map and ordering cases
    * - ``last_early``
      - ``last`` with no next tile loading (30 cycles of wait), then ``last``

@@ -101,23 +101,23 @@ Both columns are sign-off figures of r12 (``tupelo_mip`` and
 ``counter_clear``), with extracted parasitics and sign-off's corners. The
 release column equals r11's.
 
-=========================================  ==============  ==============
-figure                                     1.0             1.1
-=========================================  ==============  ==============
-setup, worst mode, slow                    +0.434 ns       +0.433 ns
-hold, ``func``, slow                       +0.148 ns       +0.149 ns
-hold, worst mode, fast                     +0.110 ns       +0.109 ns
-placed cells                               40,398          40,613
-registers                                  4,583           4,589
-cell area                                  635,035 um2     637,382 um2
-wire length                                2,259,391 um    2,269,380 um
-power, typical corner                      93.41 mW        93.44 mW
-static IR drop, worst rail                 0.145%          0.145%
-DRC markers, router violations             0, 0            0, 0
-core_clk spread, slow / fast               0.287 / 0.170   0.286 / 0.170
-aclk offset, slow / fast                   -0.029 / -0.034 -0.028 / -0.034
-scan chain 1                               573 flops       579 flops
-=========================================  ==============  ==============
+=========================================  ===============  ===============
+figure                                     1.0              1.1
+=========================================  ===============  ===============
+setup, worst mode, slow                    +0.434 ns        +0.433 ns
+hold, ``func``, slow                       +0.148 ns        +0.149 ns
+hold, worst mode, fast                     +0.110 ns        +0.109 ns
+placed cells                               40,398           40,613
+registers                                  4,583            4,589
+cell area                                  635,035 um2      637,382 um2
+wire length                                2,259,391 um     2,269,380 um
+power, typical corner                      93.41 mW         93.44 mW
+static IR drop, worst rail                 0.145%           0.145%
+DRC markers, router violations             0, 0             0, 0
+core_clk spread, slow / fast               0.287 / 0.170    0.286 / 0.170
+aclk offset, slow / fast                   -0.029 / -0.034  -0.028 / -0.034
+scan chain 1                               573 flops        579 flops
+=========================================  ===============  ===============
 
 The spread and the offset are from ``make check-clocks`` and
 ``make eco-check-clocks`` at sign-off's corner capacitance. The worst setup
