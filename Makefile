@@ -485,12 +485,13 @@ lp-power-sources: $(LP_RESULTS)/4_pdn.odb
 # POWER CHECKS OF 4.0
 # The workload's power on a globally routed database (ESTIMATE_ODB, ESTIMATE_NAME), the breakdown of a sign-off
 # run's power (BREAKDOWN_RUN, its netlist BREAKDOWN_NETLIST), the proofs that no result depends on a skipped word,
-# the comparison of 3.0's and 4.0's ports and macro accesses on every test, and that comparison on broken copies.
+# the bank-level and top-level benches of the held word, the comparison of 3.0's and 4.0's ports and macro accesses
+# on every test, and that comparison on broken copies.
 ESTIMATE_ODB ?= $(LP_RESULTS)/6_4_grt.odb
 ESTIMATE_NAME ?= grt
 BREAKDOWN_RUN ?= build/signoff/tupelo_mip_lp
 BREAKDOWN_NETLIST ?= $(LP_RESULTS)/final.v
-.PHONY: lp-estimate lp-breakdown lp-proof lp-held-word lp-compare lp-faults
+.PHONY: lp-estimate lp-breakdown lp-proof lp-held-word lp-reread lp-compare lp-faults
 lp-estimate: $(ESTIMATE_ODB)
 	ESTIMATE_ODB=$< ESTIMATE_OUT=$(LP_RUN)/estimate_$(ESTIMATE_NAME) ESTIMATE_SDC=$(COMPACT)/constraints/func.sdc \
 	  lp/power_estimate.sh 2>&1 | tee $(LP_REPORTS)/estimate_$(ESTIMATE_NAME).txt
@@ -516,6 +517,9 @@ lp-proof: $(LP_DIR)/design.json
 
 lp-held-word: $(LP_DIR)/design.json
 	SOURCE=$(LP_SRC) HELD_WORD_OUT=$(LP_DIR)/held_word lp/held_word/run.sh
+
+lp-reread: $(LP_DIR)/design.json
+	DESIGN=$< REREAD_OUT=$(LP_DIR)/reread lp/reread/run.sh
 
 lp-compare: $(LP_DIR)/design.json $(COMPACT_DIR)/design.json
 	lp/compare/run.sh

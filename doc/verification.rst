@@ -713,8 +713,16 @@ adds two checks to the RTL, which run in every Verilator simulation of it:
 bank whose read is enabled, and ``level_blend`` that a zero fraction gives
 the fine value. The second makes a bank serve a read of its macro's previous
 address from the capture register. No test of the locked bench reads a held
-word again after port B rewrites it, so a bank-level testbench of our own
-(``lp/held_word``) checks every read against a shadow of each macro.
+word again after port B rewrites it, so two testbenches of our own cover
+that case. The bank-level one (``lp/held_word``) checks every read against a
+shadow of each macro. The top-level one (``lp/reread``) loads five tiles of
+constant texels and checks every result against the resident tile's
+constants. Tiles 1, 3 and 5 have role 0 and take the same 170 requests, which
+read every level of every bank, and tiles 2 and 4 take one request that reads
+bank 0 alone. Seven of the eight macros therefore hold a word of role 0 when
+the next role-0 tile rewrites it, and the first request after the commit
+reads that word again. Sign-off counts it as an extra bench for coverage and
+mutants, but not at a release.
 
 =====================================  ==============================  ======
 check                                  result                          run
@@ -725,9 +733,10 @@ bench, twelve runs, RTL                every run passes, the workload  r27
                                        stalls, 18,738 cycles)
 coverage                               100% of lines (698) and         r27
                                        branches (269)
-mutants                                26 of 30 and 18 of 20, 3.0's    r27
-                                       survivors and ``held_valid``
-                                       inverted
+mutants                                26 of 30 and 19 of 20, 3.0's    r29
+                                       survivors; ``held_valid``
+                                       inverted is caught by the
+                                       top-level held-word bench
 gate-level runs, synthesized and       every run passes                r27
 final netlist
 RTL against 4.0's netlist              passes, 348 of 16,745 compare   r27
@@ -743,6 +752,10 @@ held word, bank level                  47,751 reads checked, 28,536    r27
                                        491 reads after a rewrite of
                                        the held word, 40 scan entries
                                        each followed by a reset
+held word, top level                   512 results checked, 7 of 8     r29
+(``make lp-reread``)                   macros first read at their
+                                       rewritten held word in tiles 3
+                                       and 5; passes on 3.0's sources
 3.0 against 4.0 (``make lp-compare``)  every test: output ports equal  r23
                                        at every core edge, port B
                                        equal, 4.0's port-A reads a
@@ -760,8 +773,17 @@ it among these checks. The held-word testbench fails on it with 1,152 wrong
 reads, on an inverted held-valid flag with 444, and on a dropped address
 compare with 41,047 (run r27).
 
-One new mutant survives sign-off's draw on 4.0's sources: ``held_valid``
-inverted in one bank's macro, for the same reason as the eighth break. The
-control draw catches 18 of 20 (3.0: 19 of 20), against a bar of 14. The
-testbench is locked, so the mutant stands in ``signoff/pending`` with the
-held-word testbench as its failing case.
+Sign-off's control draw on 4.0's sources holds one mutant of the held word,
+``held_valid`` inverted in one bank's macro. The locked bench misses it for
+the same reason as the eighth break, and the top-level held-word bench
+catches it, so the draw catches 19 of 20 (18 of 20 with the locked bench
+alone, which is what a release run counts, against a bar of 14). The
+top-level bench fails with 2 wrong results on the flag inverted in every
+bank, and with 1 or 2 on each of three forms of the drawn mutant alone.
+
+Over all modules 4.0 catches exactly the bar, 26 of 30. Its four survivors
+are 3.0's, and the fifth of 3.0's kind, a port-B read enable stuck at 1
+that only adds unused reads, is set aside only when sign-off's analysis of
+it ends within its CPU-time limit. On this machine that analysis took
+10.0 s of ABC time in one trial run and was stopped in another under heavy
+load, which then gave 25 of 30 (run r29).

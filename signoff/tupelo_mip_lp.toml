@@ -55,6 +55,12 @@ output_ns = [0.0, 4.0]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
+# A role-0 tile's words are read again after the next role-0 tile rewrites them, with a bank's held address still
+# on them, which no run of the locked testbench does. Counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "reread_tb"
+files = ["lp/reread/reread_tb.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

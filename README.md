@@ -43,8 +43,9 @@ capture register unless port B has written that word since, which skips
 36.8% of the remaining reads (3.34 a sample). Every port behaves as in 3.0
 at every core edge (`make lp-compare`), Yosys proves that no result depends
 on a skipped word and that a held word equals the macro's (`make lp-proof`),
-and a bank-level testbench checks every read against a shadow of the macros
-(`make lp-held-word`). It runs 3.0's stage scripts and settings but for an
+a bank-level testbench checks every read against a shadow of the macros
+(`make lp-held-word`), and a top-level one reads rewritten held words again
+(`make lp-reread`). It runs 3.0's stage scripts and settings but for an
 80 um keep-out at the channel mouths, a Metal3 reserve of 0.1 in global
 routing, and an ECO round that buffers drivers near the slew limit
 (`lp/settings.mk`, `lp/global_route.tcl`, `lp/eco.tcl`). The plan is the
@@ -164,7 +165,7 @@ at RTL freeze and is stated in the floorplan: die 2106.24 x 1689.66 um (core
 | 4.0: ports, pins, pin order and outline of 3.0 | | | | | frozen check passes; LEF and pin-order file identical |
 
 Coverage by the bench is 100% of lines and branches in every release, and the
-mutant bars are met (26 of 30 over all modules, 19 of 20 in control logic, 18 of 20 in 4.0 with the held word). The project's clock check (`make check-clocks`, on the extracted final
+mutant bars are met (26 of 30 over all modules, 19 of 20 in control logic; 4.0's control draw gives 18 of 20 with the locked bench alone, as a release run counts it). The project's clock check (`make check-clocks`, on the extracted final
 database, with the capacitance scaled per corner as sign-off scales it) also
 meets the core_clk to aclk offset target of 0.2 ns (-0.029 and -0.034 ns) and
 the plan's macro lead of 0.3 to 0.7 ns (0.53 to 0.56 ns). Each clock gate
@@ -235,7 +236,11 @@ sign-off's power figure with a 'tool:' reason. These points remain open:
   pinned to two cores, all gave 26 with the same verdicts (r14), because the
   proofs are bounded by CPU time, and so did the three configurations signed
   off side by side in r17 and the four in r21. The earlier run's cause is
-  still not known.
+  still not known. Release 4.0 on the present machine is nearer the edge.
+  Its 26th catch is a port-B read enable stuck at 1 that only adds unused
+  reads, which sign-off sets aside when its analysis ends within a CPU-time
+  limit. That analysis took 10.0 s of ABC time in one trial, and in another,
+  beside a flow, it was stopped and the check gave 25 of 30 (r29).
 - Release 4.0's power goal rests on the project's count, not on sign-off's
   figure. Sign-off's power run weighs each state of a macro's clock pin by
   the product of its enables' duties as if they were independent, so
@@ -246,11 +251,13 @@ sign-off's power figure with a 'tool:' reason. These points remain open:
   first attempt passed sign-off at 79.36 mW but drew 88.49 mW counted, so the
   held word followed. 4.0 now draws 80.80 mW counted and 71.67 mW by
   sign-off (r27). The item stays in `signoff/pending` with a 'tool:' reason.
-- Release 4.0: one mutant of the held word survives sign-off's draw
-  (`held_valid` inverted), because no test of the locked testbench reads a
-  held word again after port B rewrites it. The proof and
-  `make lp-held-word` catch it, and it stands in `signoff/pending`. A
-  mutant that stops the skip changes no output, and no test can catch it.
+- Release 4.0: one mutant of the held word in sign-off's control draw
+  (`held_valid` inverted) passes the locked testbench, because none of its
+  tests reads a held word again after port B rewrites it. The top-level
+  held-word bench (`lp/reread`), an extra bench of 4.0's sign-off, catches
+  it, so sign-off counts 19 of 20. A release run counts the locked bench
+  alone and gives 18 of 20 against a bar of 14. A mutant that stops the
+  skip changes no output, and no test can catch it.
 - Release 4.0: a scan shift leaves a bank's held address and flag in any
   state, so functional operation after scan must begin with a reset. The
   held-word testbench checks this with a reset after each of its 40 scan
@@ -376,7 +383,7 @@ the lanes of 1.1, 2.0, 3.0 and 4.0 read it.
 | 1.0 | the generated vectors against the model, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the flow through detailed placement with its floorplan and scan checks, and `signoff run --early` on the placed database |
 | 1.1 | `signoff run --only lock,design,bench,coverage,mutants` on the patched copy |
 | 2.0 | its sources, the bench at 8.0 ns (`--only lock,design,bench`), the flow through global placement with the floorplan and scan checks, and `signoff run --early` on that placement |
-| 3.0 and 4.0 | the sources of both, both benches (`--only lock,design,bench`), 4.0's four-state check, proofs, held-word testbench and comparison with 3.0 on every test, then each flow through global placement with the floorplan and scan checks of the compact outline, and `signoff run --early` on each placement |
+| 3.0 and 4.0 | the sources of both, both benches (`--only lock,design,bench`, with 4.0's top-level held-word bench as its extra bench), 4.0's four-state check, proofs, bank-level held-word testbench and comparison with 3.0 on every test, then each flow through global placement with the floorplan and scan checks of the compact outline, and `signoff run --early` on each placement |
 
 The flow stages pin eight threads, so the flows take turns beside the mutant
 runs (`-j 4` for 1.0, `-j 3` for 1.1), and a flow step's time includes its
@@ -406,7 +413,7 @@ else, commit c2f8c7a passed 26 steps in 697 s (r24).
 | `compact-signoff`, `compact-paths`, `compact-demand`, `compact-ci-flow`, `compact-early`, `compact-power-sources` | the derivative's sign-off and project scripts alone, its path classes at placement and global routing, the routing demand and first-pass congestion by region (`DEMAND_ODB` names another database), its placement checks, and its feed points |
 | `lp-sources`, `lp-synth`, `lp-floorplan` to `lp-final`, `lp` | release 4.0: 3.0's copy with `lp/power.patch` and `lp/read_reuse.patch`, its synthesis and each flow stage into `build/lp`, with `lp/settings.mk`; `LP_TRIAL=<name>` runs the stages after synthesis in a trial folder |
 | `lp-signoff`, `lp-paths`, `lp-ci-flow`, `lp-early`, `lp-power-sources` | 4.0's sign-off and project scripts alone, its path classes, placement checks and feed points |
-| `lp-estimate`, `lp-breakdown`, `lp-access-energy`, `lp-proof`, `lp-held-word`, `lp-compare`, `lp-faults` | the workload's power on a globally routed database (`ESTIMATE_ODB`), the breakdown of a sign-off run's power (`BREAKDOWN_RUN`), the macros' clock-pin energy with each enable state counted on the workload against the power goal (`ENERGY_SOURCE`, `ENERGY_RUN`, `ENERGY_LIMITS` for another release), the proofs of the read rule and the held word, the bank-level testbench of the held word, the comparison of 3.0 and 4.0 on every test, and that comparison with the proofs on eight broken copies |
+| `lp-estimate`, `lp-breakdown`, `lp-access-energy`, `lp-proof`, `lp-held-word`, `lp-reread`, `lp-compare`, `lp-faults` | the workload's power on a globally routed database (`ESTIMATE_ODB`), the breakdown of a sign-off run's power (`BREAKDOWN_RUN`), the macros' clock-pin energy with each enable state counted on the workload against the power goal (`ENERGY_SOURCE`, `ENERGY_RUN`, `ENERGY_LIMITS` for another release), the proofs of the read rule and the held word, the bank-level and top-level testbenches of the held word, the comparison of 3.0 and 4.0 on every test, and that comparison with the proofs on eight broken copies |
 | `signoff` | sign-off of the five configurations side by side, then `scan-sim`, `check-clocks`, `check-targets` and their `eco-`, `grade-`, `compact-` and `lp-` forms, the floorplan checks of 3.0 and 4.0, and `lp-access-energy`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `power-sources` | writes the TopMetal2 feed points into the sign-off configuration |
 | `report-paths` | worst paths per mode and corner and the global-route crowding; `PATHS_SPEF_DIR` takes sign-off's corner SPEFs |
