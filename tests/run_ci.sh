@@ -118,6 +118,7 @@ release_3_0_and_4_0() {
   step lp_four_state env XCHECK_DESIGN=build/lp/design.json XCHECK_OUT=build/lp/xcheck tests/xcheck/run.sh
   step lp_proof make "${old_eco_sources[@]}" lp-proof
   step lp_held_word make "${old_eco_sources[@]}" lp-held-word
+  step lp_reread make "${old_eco_sources[@]}" lp-reread
   step lp_compare make "${old_eco_sources[@]}" lp-compare
 
   blocked=$compact_blocked

@@ -383,7 +383,7 @@ the lanes of 1.1, 2.0, 3.0 and 4.0 read it.
 | 1.0 | the generated vectors against the model, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the flow through detailed placement with its floorplan and scan checks, and `signoff run --early` on the placed database |
 | 1.1 | `signoff run --only lock,design,bench,coverage,mutants` on the patched copy |
 | 2.0 | its sources, the bench at 8.0 ns (`--only lock,design,bench`), the flow through global placement with the floorplan and scan checks, and `signoff run --early` on that placement |
-| 3.0 and 4.0 | the sources of both, both benches (`--only lock,design,bench`, with 4.0's top-level held-word bench as its extra bench), 4.0's four-state check, proofs, bank-level held-word testbench and comparison with 3.0 on every test, then each flow through global placement with the floorplan and scan checks of the compact outline, and `signoff run --early` on each placement |
+| 3.0 and 4.0 | the sources of both, both benches (`--only lock,design,bench`), 4.0's four-state check, proofs, bank-level and top-level held-word testbenches and comparison with 3.0 on every test, then each flow through global placement with the floorplan and scan checks of the compact outline, and `signoff run --early` on each placement |
 
 The flow stages pin eight threads, so the flows take turns beside the mutant
 runs (`-j 4` for 1.0, `-j 3` for 1.1), and a flow step's time includes its
