@@ -785,5 +785,5 @@ Over all modules 4.0 catches exactly the bar, 26 of 30. Its four survivors
 are 3.0's, and the fifth of 3.0's kind, a port-B read enable stuck at 1
 that only adds unused reads, is set aside only when sign-off's analysis of
 it ends within its CPU-time limit. On this machine that analysis took
-10.0 s of ABC time in one trial run and was stopped in another under heavy
-load, which then gave 25 of 30 (run r29).
+10.00 s of ABC time in one trial run and was stopped in two others beside a
+flow, which then gave 25 of 30. In r29's sign-off it ended at 9.31 s.

@@ -313,6 +313,19 @@ that the stage was not reached, so the figure does not exist yet.
        project scripts pass; all five final databases identical to r21's
        and r27's; CI 27 steps in 824 s
 
+   * - r29
+     - 8c5b090
+     - top-level held-word bench; ``make -j2 signoff`` in a clean clone
+       from an empty build folder (5 h 15 min 57 s)
+     - as r21 and r27
+     - 0
+     - as r21 and r27
+     - 0
+     - 0 (router and KLayout deck)
+     - SIGNOFF PASS on all five in one run, all 18 project scripts pass;
+       all five final databases identical to r21's and r27's; 4.0's
+       mutants 26 of 30 and 19 of 20
+
 Records: ``r01_weight_bits.rst``, ``r02_placed.rst``, ``r03_check_faults.rst``
 for the project's own checks on bad inputs, ``r04_first_full_pass.rst``, and ``r05_eco.rst`` for the clean rebuild and
 the post-route ECO stage, and ``r06_eco_signoff.rst`` for the ECO stage in the flow and the first whole
@@ -339,7 +352,9 @@ the five configurations signed off side by side and 4.0 rebuilt in a clean clone
 macros' clock-pin states counted on the workload. ``r27_held_word.rst`` covers release 4.0's second attempt, the
 held word, from its estimate to its sign-off. ``r28_from_empty.rst`` covers all
 five levels built and signed off again from an empty build folder with the
-held word, and the CI run.
+held word, and the CI run. ``r29_from_empty.rst`` covers release 4.0's
+top-level held-word bench, the mutant margin on this machine, and all five
+levels built and signed off in one run from an empty build folder.
 The routed layout ``routed.png`` is from run r11, and ``counter_clear.png`` and
 ``counter_clear_detail.png``, the 1.1 layout with the change's cells picked out, from r12,
 and ``grade125.png``, the layout of release 2.0, from r16, ``compact.png``, the layout of

@@ -23,7 +23,9 @@ power check).
 | 3.0 | 8461b38 | 1.1's function at 115 MHz in an outline of 1929.12 x 1549.80 um (2,989,750 um2), implemented again from synthesis with 1.0's pins, pin order and macro arrangement | r21 |
 | 4.0 | df6afb1 | 3.0 at lower power: a macro is read only where a footprint texel of a weighted level lies in it, the coarse operands hold at a zero level fraction, and a bank serves a repeated read from its capture register; implemented again from synthesis in 3.0's outline, pins and grid | r27 (first attempt, 02e422d: r24) |
 
-**Release 4.0** is commit df6afb1, signed off by run r27. It is release 3.0
+**Release 4.0** is commit df6afb1, signed off by run r27, and rebuilt from
+an empty build folder to the same database and signed off again in r29
+(commit 8c5b090, with its top-level held-word bench). It is release 3.0
 at 71.67 mW on the sustained workload at the typical corner by sign-off's
 power check (3.0: 93.04 mW), and at 80.80 mW with the macros' clock-pin
 states counted on the same workload (3.0: 102.70 mW), against a goal of at
@@ -239,8 +241,9 @@ sign-off's power figure with a 'tool:' reason. These points remain open:
   still not known. Release 4.0 on the present machine is nearer the edge.
   Its 26th catch is a port-B read enable stuck at 1 that only adds unused
   reads, which sign-off sets aside when its analysis ends within a CPU-time
-  limit. That analysis took 10.0 s of ABC time in one trial, and in another,
-  beside a flow, it was stopped and the check gave 25 of 30 (r29).
+  limit. That analysis took 10.00 s of ABC time in one trial and 9.31 s in
+  r29's sign-off, and in two trials beside a flow it was stopped and the
+  check gave 25 of 30 (r29).
 - Release 4.0's power goal rests on the project's count, not on sign-off's
   figure. Sign-off's power run weighs each state of a macro's clock pin by
   the product of its enables' duties as if they were independent, so
@@ -262,17 +265,18 @@ sign-off's power figure with a 'tool:' reason. These points remain open:
   state, so functional operation after scan must begin with a reset. The
   held-word testbench checks this with a reset after each of its 40 scan
   entries. The proof ties `scan_en` low.
-- `make -j2 signoff` in a clean clone of commit df6afb1, from an empty build
-  folder, rebuilt all five levels in 2 h 51 min 54 s (r28), with 4.0's
-  sign-off of r27 beside it for the first hour. Its final databases are
-  identical to r21's (1.0 to 3.0) and r27's (4.0), the four earlier
-  configurations gave SIGNOFF PASS, and all eighteen project scripts passed.
-  4.0's record check failed, because df6afb1's `runs/signoff.csv` still held
-  the first attempt's figures. Commit 9cd63c8 wrote r27's figures and no
-  build input, and 4.0's sign-off in the same clone at 9cd63c8 then gave
-  SIGNOFF PASS (31 passed). The same run from empty at commit 94259ed (the first
-  attempt) passed every configuration in 2 h 26 min 31 s on an idle machine
-  (r26).
+- `make -j2 signoff` in a clean clone of commit 8c5b090, from an empty build
+  folder and with an empty HOME, rebuilt all five levels and signed them off
+  in one run of 5 h 15 min 57 s on a machine running nothing else (r29), exit
+  status 0. Every stage was slower on this machine than on the earlier one
+  (the sign-off runs 64 min against 36 in r26, whose whole run took 2 h 26
+  min 31 s). All five configurations gave SIGNOFF PASS and all eighteen project
+  scripts passed, in that one run. Its five final databases are identical to r21's
+  (1.0 to 3.0) and r27's (4.0), built on another machine than theirs. Commits
+  after 8c5b090 change only documents, records and the CI script. The
+  earlier runs from empty, r26 (2 h 26 min 31 s at 94259ed, the first
+  attempt) and r28 (df6afb1, whose 4.0 record check read a stale
+  `runs/signoff.csv`), came before the held word's top-level bench.
 - Release 4.0: setup closes at +0.157 ns (3.0: +0.483 ns), and the macro
   lead is 0.388 ns at its least at the slow corner against the plan's floor
   of 0.3 ns. The hold at the worst mode and corner is +0.109 ns.
@@ -394,7 +398,9 @@ count as failed. `.ci/run` installs what it needs and calls it. In a fresh
 clone of commit 9cd63c8 with an empty HOME it passed all 27 steps in 824 s
 (13 min 44 s), the lane of 3.0 and 4.0 the longest, with another run's
 project scripts beside it for 11 minutes (r28). On a machine running nothing
-else, commit c2f8c7a passed 26 steps in 697 s (r24).
+else, commit c2f8c7a passed 26 steps in 697 s (r24). Commit 0867f11 added a
+28th step, `make lp-reread`, which builds and runs in about 20 s; `.ci/run`
+was not run locally after it.
 
 ## Make targets
 
