@@ -58,7 +58,7 @@ fifth, mutant 27 (``u_writer0.copy_read`` stuck at 1 in bank 0's port-B
 read, which only adds unused reads), depends on sign-off's analysis of it,
 an ABC ``pdr`` run under ``prlimit --cpu=16``. In the passing run it proved
 the property at 10.00 s by ABC's clock and the mutant was set aside by rule.
-In the two failing runs it had reached frame 41 at 10.75 s and was stopped,
+In the two failing runs it had reached frame 41 at 10.91 s and 10.75 s and was stopped,
 and the mutant counted as a survivor, which left 25 of 30 against a bar of
 26. Release 1.0's twin of that mutant (number 24 in its draw) was set aside
 under the same load at 2.53 s. So 4.0's bar over all modules holds only when
